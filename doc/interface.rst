@@ -1,0 +1,308 @@
+Chengde-FDI interface
+=====================
+
+This note gives what is seen at the ports and registers of ``chengde_fdi``,
+fully enough to verify the block from. Cycle numbers are edges of ``clk``
+unless ``pclk`` is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - west
+     - core clock, 1.0 GHz (100 MHz in shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - west
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - west
+     - APB reset, active low
+   * - ``conv_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - converter beat
+   * - ``conv_data``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - four samples, sample l: I in [16l+7:16l], Q in [16l+15:16l+8]
+   * - ``tx_in``
+     - in
+     - 320
+     - ``clk``
+     - west
+     - transmit pass-through in
+   * - ``tx_out``
+     - out
+     - 320
+     - ``clk``
+     - east
+     - ``tx_in`` two cycles later
+   * - ``sub{s}_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - stream s word valid, s = 0 to 3
+   * - ``sub{s}_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - stream s ready
+   * - ``sub{s}_data``
+     - out
+     - 56
+     - ``clk``
+     - north
+     - positions 2w ([27:0]) and 2w + 1 ([55:28]), I in the low 14 bits
+   * - ``sub{s}_tag``
+     - out
+     - 8
+     - ``clk``
+     - north
+     - frame sequence number
+   * - ``sub{s}_last``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - word 7 of a frame
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - west
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - west
+     - byte address, bits [1:0] ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - west
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - west
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - west
+     - transfer end and error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - south
+     - low in ``func``, high in ``shift``
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``pclk`` for bit 15
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``pclk`` for bit 15
+     - north
+     - scan chain outputs, low in the RTL
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Unused bits read as zero and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - [0] ``enable``, [7:4] ``stream_enable``
+     - 0
+   * - 0x004
+     - ``STATUS``
+     - RW1C
+     - [0] ``cadence_error``, [1] ``saturation``, [2] ``conflict``,
+       [7:4] ``overflow``
+     - 0
+   * - 0x008
+     - ``FRAME``
+     - RO
+     - [7:0] W, the newest complete frame; [8] W is valid
+     - 0
+   * - 0x00C
+     - ``ID``
+     - RO
+     - [7:0] FFT points (0x40), [11:8] subcarriers (4)
+     - 0x440
+   * - 0x010 + 4s
+     - ``OFFSET{s}``
+     - RW
+     - [4:0] offset of stream s, 0 to 30
+     - 0
+   * - 0x100 + 4k
+     - ``MAP{k}``
+     - RW
+     - [3:0] position, [5:4] subcarrier, [8] valid, for bin k
+     - 0
+
+Every access completes with ``apb_pslverr`` and no effect when its address
+is not in the table, when it writes ``FRAME`` or ``ID``, or when it writes an
+offset above 30. An error read returns zero.
+
+A status bit is set by its event and cleared by writing 1 to it. An event in
+the cycle of the clearing write wins.
+
+Normal operation
+----------------
+
+1. After both resets, program the map (each ``MAP{k}``), the offsets and then
+   ``CTRL``. The map of four contiguous subcarriers writes ``MAP{k}`` with
+   valid, subcarrier k / 16 and position k mod 16.
+2. With ``CTRL.enable`` set, the framer locks on the converter stream at the
+   first beat that follows an empty cycle, and emits one frame per group of
+   12 beats.
+3. A stream with offset 0 presents each frame 36 cycles after the edge that
+   captured the frame's last beat, as eight words on eight consecutive cycles
+   while ready is high.
+4. ``tx_out`` equals ``tx_in`` of two edges before, in every cycle and mode.
+
+Collisions and special cases
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two bins of one cycle on the two halves of one word
+     - merged into one masked write; both are kept
+   * - two bins of one cycle on one half
+     - the lower lane is written; no status
+   * - two bins of one cycle on different words of one SRAM
+     - the lowest lane's word is written (with any halves merged into it);
+       the others are dropped; ``STATUS.conflict`` is set
+   * - one position given to bins of different cycles
+     - the bin later in native order overwrites
+   * - a position that no bin writes in a frame, or whose bin was dropped
+     - the half reads as zero in that frame
+   * - map write while frames run
+     - each frame is routed wholly by the old or wholly by the new map; the
+       APB transfer ends after the write is applied
+   * - offset raised in mid-traffic
+     - the stream pauses until its next frame is old enough; no frame is
+       repeated or skipped
+   * - offset lowered in mid-traffic
+     - the stream catches up with frames back to back; no frame is skipped
+   * - offset above 30 written
+     - ``apb_pslverr``, register unchanged
+   * - stream stalled until frame m + 32 reaches the router (about
+       16 × (31 − offset) cycles)
+     - words already read go out; the rest of frame m is dropped without
+       ``last``; ``STATUS.overflow[s]`` is set; the stream goes on with the
+       oldest whole frame
+   * - stream enable set
+     - the first frame is the first one that completes after the enable
+   * - stream enable cleared
+     - the stream finishes the frame that it has started, then stops
+   * - converter beat missing, or a beat in the empty cycle
+     - ``STATUS.cadence_error``; the group is dropped and its number reused;
+       the framer locks again at a beat after an empty cycle, at least 16
+       cycles after the dropped group's first beat; the next frame's overlap
+       is zero
+   * - saturation in a rotator
+     - the component is clipped to the stage's range; ``STATUS.saturation``
+   * - ``CTRL.enable`` cleared in mid-frame
+     - frames already emitted are finished and buffered; the group whose
+       first beat sees the enable clear is not emitted
+   * - ``CTRL.enable`` set again
+     - the framer hunts; the first frame has a zero overlap; numbers go on
+       from the last whole frame
+   * - APB access during the core reset, or within three ``pclk`` edges after
+       it
+     - ``apb_pslverr``, no effect
+   * - APB access while ``presetn`` or its synchronizer holds the APB side in
+       reset
+     - ``apb_pready`` stays low; the access completes after the reset
+   * - core reset during an APB transfer
+     - the transfer completes with ``apb_pslverr``; a write takes effect once
+       or not at all and is undone by the core reset in either case
+   * - APB reset during an APB transfer
+     - a write takes effect once or not at all; never twice
+   * - core reset during traffic
+     - every ``sub{s}_valid`` falls in the cycle after the reset reaches the
+       core; frames in flight are lost; the configuration returns to reset
+       values; the pass-through is not disturbed
+
+Reset lengths
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - first access after it
+   * - ``rst_n``
+     - 40 ns
+     - an APB access to any register completes normally from the fourth
+       ``pclk`` edge after ``rst_n`` rises; converter beats are taken from the
+       third ``clk`` edge after it
+   * - ``presetn``
+     - 40 ns
+     - an APB access that starts in the first ``pclk`` cycle after
+       ``presetn`` rises waits with ``apb_pready`` low until the APB side is
+       out of reset, then completes normally
+
+Streams
+-------
+
+A stream word is presented with ``sub{s}_valid`` and holds ``sub{s}_data``,
+``sub{s}_tag`` and ``sub{s}_last`` until ``sub{s}_ready`` is seen high at a
+clock edge. With ready held high a frame takes eight consecutive cycles, and
+frames can follow back to back. Tags increase by one from frame to frame
+except after an overflow, where the stream jumps to the oldest whole frame.
