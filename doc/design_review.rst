@@ -1,0 +1,150 @@
+Chengde-FDI design review
+=========================
+
+The plan was read by reviewers who had only the requirements and the plan,
+and who worked concrete cases through it. A second reading added cases D1 to
+D4. Each row gives the failing case, its severity, the fix now in
+:doc:`specification`, and the bench run or flow run that covers it. Bench
+runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A feedforward FFT with the framer's lane order needs cross-lane
+       shuffles of 8, 4, 2 and 1, which cost 23 cycles and a 42-cycle
+       latency.
+     - high
+     - Each lane is a 16-point radix-2² single-delay feedback pipeline, then
+       a W64 rotator and two radix-2 stages across the lanes.
+     - bench ``test=workload`` (bit-exact bins, ``latency_cycles``),
+       ``test=fullscale``
+   * - R2
+     - A subcarrier with 12 bins never writes words 6 and 7, so they show an
+       old frame's data and tag, or X after reset.
+     - high
+     - The tag comes from the read controller. Halves that were not written
+       for the frame read as zero (written-half record, see D2).
+     - bench ``test=partial_map``; four-state reset simulation
+   * - R3
+     - With the offset raised from 0 to 10 after frame 101, one rule gives
+       frame 92 again and the other never reaches the delay.
+     - medium
+     - The next frame is the successor of the last one presented, shown once
+       it is no newer than W − offset.
+     - bench ``test=programming``
+   * - R4
+     - At offset 30 a stream stalled for 30 cycles after word 0 sends words
+       1 to 7 of frame F + 32 under F's tag, with no overflow.
+     - high
+     - The read controller drops the rest of a frame whose slot is reached
+       by the writer, sets the overflow bit and goes on with the oldest whole
+       frame.
+     - bench ``test=backpressure``
+   * - R5
+     - At power-up the clock gates latch an enable that the reset has just
+       cleared, so the flops behind them keep random values and the map holds
+       entries that nobody wrote.
+     - high
+     - Every gate is also enabled while its domain's reset is applied. The
+       minimum reset lengths count the gate.
+     - four-state reset simulation; gate-level simulation from random and
+       all-ones starts; bench ``test=reset_stress``
+   * - R6
+     - The enable cleared with a frame inside the FFT and set again much
+       later resumes the old frame under its old tag, with a commutator phase
+       that no longer matches.
+     - high
+     - The framer takes the enable at a frame boundary, the gate stays open
+       while a frame is in flight, and every FFT stage restarts on the start
+       marker.
+     - bench ``test=disable``
+   * - R7
+     - An APB reset shortly after the core has written an offset cannot
+       undo it, and a toggle handshake replays the last write after a reset.
+     - high
+     - Four-phase handshake; after either reset each side waits to see the
+       other side low. A write takes effect once or not at all.
+     - bench ``test=reset_stress``; handshake unit tests
+   * - R8
+     - 320 pass-through bits do not fit the M6 tracks and M4 pin slots of
+       the 33.6 um SRAM band.
+     - high
+     - The ``tx_in`` and ``tx_out`` pins spread over about 55 um, the bus
+       runs on M6 over the SRAMs and M4 and M6 below them, and the SRAM band
+       has no M6 straps.
+     - floorplan check in CI; global-route congestion; ``signoff`` ir
+   * - R9
+     - The 15 um SRAM channel cannot hold write registers, read capture,
+       skid buffer, lane selects and hold buffers.
+     - medium
+     - Lane selects and read controllers move to a strip south of the SRAM
+       row.
+     - placement run record (utilization per region)
+   * - R10
+     - The latency table ended at the write edge, 34 cycles, while the port
+       shows 44.
+     - high
+     - The latency is measured at the port as the first presentation on a
+       stream with offset 0, and the budget counts the read path (36 cycles).
+     - bench ``latency_cycles`` and ``latency_spread_cycles`` against the
+       goals
+   * - R11
+     - Gated stream output registers arrive one gate later than the ungated
+       port registers and break the port-register skew.
+     - medium
+     - Converter registers, pass-through and stream output stages are never
+       gated.
+     - ``signoff`` clocks (port-register skew) on the routed block
+   * - S1
+     - A map write in mid-frame could route one frame by two maps.
+     - medium
+     - A map write is applied between two frames at the lookup.
+     - bench ``test=programming``
+   * - S2
+     - A converter beat that breaks the cadence could feed a partial or
+       overlapping frame to the FFT.
+     - medium
+     - The group is dropped, a sticky bit is set and the framer locks again.
+     - bench ``test=cadence``
+   * - D1
+     - A frame's first samples enter the FFT about 13 cycles before its last
+       beat, so a cadence break is seen with part of the frame already in the
+       pipeline. Holding the frame would break the latency, and restarting a
+       common phase counter would corrupt the whole frame ahead of it.
+     - high
+     - A started slot always runs 16 cycles, the frame is marked cancelled,
+       and the router writes none of its bins. Slots never overlap, and each
+       FFT stage restarts its own control when the start marker reaches it.
+     - bench ``test=cadence``
+   * - D2
+     - Zeroing by the current map shows stale SRAM data in frames buffered
+       before a map change, zeroes good bins after an unmapping, and shows old
+       data for a half whose bin was dropped by a conflict.
+     - high
+     - A record of the halves written for each slot and subcarrier
+       (2,048 bits), cleared when a whole frame reaches the router. Halves
+       not in the record read as zero.
+     - bench ``test=programming``, ``test=conflicts``
+   * - D3
+     - After a dropped frame the next frame's number and overlap were open.
+       A skipped number makes a stream send an old slot as a whole frame.
+     - medium
+     - The next whole frame reuses the dropped frame's number and has a zero
+       overlap.
+     - bench ``test=cadence``; model tests
+   * - D4
+     - A stall of 256 frames brings the 8-bit number back to the stream's own
+       frame, so an age check before each read passes and two frames are
+       mixed.
+     - high
+     - Every whole frame that reaches the router is compared with the
+       frame of every enabled stream plus 32, in every cycle, also while the
+       stream is stalled.
+     - bench ``test=backpressure`` (a stall of over 256 frames)
