@@ -257,3 +257,155 @@ def unpack_beat(word):
     return [(to_signed(word >> (16 * lane), SAMPLE_BITS),
              to_signed(word >> (16 * lane + 8), SAMPLE_BITS))
             for lane in range(LANES)]
+
+
+# FRAMER
+
+class Frame:
+    """One emitted group: its slot's sequence number, the 64 FFT input
+    samples, whether it is whole (kept) or cancelled, the stream cycle of its
+    first beat and whether its overlap came from the previous group."""
+
+    def __init__(self, sequence, samples, kept, start, carried):
+        self.sequence = sequence
+        self.samples = samples
+        self.kept = kept
+        self.start = start
+        self.carried = carried
+
+    def __repr__(self):
+        return "Frame(sequence=%d, kept=%s, start=%d, carried=%s)" % (
+            self.sequence, self.kept, self.start, self.carried)
+
+
+def framer(stream, enable=True, sequence=0):
+    """Frames of a cycle-by-cycle converter stream.
+
+    stream holds one (conv_valid, four samples) pair per cycle, enable is a
+    bool or one bool per cycle (CTRL.enable), sequence is the counter after
+    the core reset. Returns (frames, cadence error cycles). A group still
+    open when the stream ends is left out."""
+    frames = []
+    errors = []
+    zeros = [(0, 0)] * OVERLAP
+
+    last_start = None
+    tail = None
+    previous_beat = False
+    group = None
+
+    for cycle, (valid, beat) in enumerate(stream):
+        valid = bool(valid)
+        enabled = enable if isinstance(enable, bool) else bool(enable[cycle])
+
+        if group is not None:
+            offset = cycle - group.start
+            if offset < 15:
+                expected = offset % 4 != 3
+                if valid != expected:
+                    # samples from the offending cycle on are zero
+                    errors.append(cycle)
+                    group.samples.extend([(0, 0)] * (FFT_POINTS - len(group.samples)))
+                    group.kept = False
+                    group.sequence = sequence
+                    frames.append(group)
+                    tail = None
+                    group = None
+                elif valid:
+                    group.samples.extend(beat)
+            else:
+                group.sequence = sequence
+                frames.append(group)
+                sequence = (sequence + 1) % 256
+                tail = group.samples[-OVERLAP:]
+                if valid:
+                    errors.append(cycle)
+                    tail = None
+                group = None
+            previous_beat = valid
+            continue
+
+        may_start = last_start is None or cycle - last_start >= CYCLES_PER_FRAME
+        if valid and not previous_beat and may_start:
+            if enabled:
+                carried = tail is not None and cycle - last_start == CYCLES_PER_FRAME
+                overlap = tail if carried else zeros
+                group = Frame(None, list(overlap) + list(beat), True, cycle, carried)
+                last_start = cycle
+            tail = None
+        previous_beat = valid
+
+    return frames, errors
+
+
+# ROUTER AND BUFFERS
+
+def map_entry(valid, subcarrier, position):
+    """MAP{k} register value."""
+    return (int(bool(valid)) << 8) | ((subcarrier & 3) << 4) | (position & 15)
+
+
+def decode_entry(entry):
+    if isinstance(entry, tuple):
+        return entry
+    return ((entry >> 8) & 1, (entry >> 4) & 3, entry & 15)
+
+
+def sram_index(subcarrier, position):
+    """SRAM (s, p[1]) numbered 2s + p[1]."""
+    return 2 * subcarrier + ((position >> 1) & 1)
+
+
+def sram_address(sequence, position):
+    return ((sequence % 32) << 2) | ((position >> 2) & 3)
+
+
+def port_writes(entries, values):
+    """One cycle at the eight write ports. entries and values are the map
+    entries and bins of lanes 0 to 3. Returns ({sram: (word, {half: value})},
+    dropped lanes). The word is p[3:1] and the half p[0]."""
+    requests = {}
+    for lane in range(LANES):
+        valid, subcarrier, position = decode_entry(entries[lane])
+        if valid:
+            requests.setdefault(sram_index(subcarrier, position), []).append(
+                (lane, position >> 1, position & 1, values[lane]))
+
+    writes = {}
+    dropped = []
+    for sram, lanes in requests.items():
+        word = lanes[0][1]
+        halves = {}
+        for lane, lane_word, half, value in lanes:
+            if lane_word != word:
+                dropped.append(lane)
+            elif half not in halves:
+                halves[half] = value
+        writes[sram] = (word, halves)
+    return writes, sorted(dropped)
+
+
+def route_frame(bins, bin_map):
+    """Buffer contents after one whole frame. bins are the 64 bins in natural
+    order, bin_map the 64 entries (register values or (valid, subcarrier,
+    position)). Returns (words, conflict), words[s][w] being the 56-bit word w
+    of subcarrier s with unwritten halves zero."""
+    written = {}
+    conflict = False
+    for t in range(CYCLES_PER_FRAME):
+        ks = [native_bin(t, q) for q in range(LANES)]
+        writes, dropped = port_writes([bin_map[k] for k in ks],
+                                      [bins[k] for k in ks])
+        conflict = conflict or bool(dropped)
+        for sram, (word, halves) in writes.items():
+            for half, value in halves.items():
+                written[(sram // 2, 2 * word + half)] = value
+
+    words = [[0] * WORDS_PER_FRAME for _ in range(SUBCARRIERS)]
+    for (subcarrier, position), value in written.items():
+        words[subcarrier][position >> 1] |= pack_bin(value) << (2 * BIN_BITS * (position & 1))
+    return words, conflict
+
+
+def contiguous_map():
+    return [map_entry(1, k // POSITIONS, k % POSITIONS) for k in range(FFT_POINTS)]

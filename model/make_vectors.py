@@ -145,6 +145,89 @@ def write_stream(out_dir, name, groups):
     return flags
 
 
+# MAPS
+
+MAP_SEED = 20103
+MAP_GROUPS = 4
+
+
+def partial_map():
+    return [model.map_entry(k % 16 < 12, k // 16, k % 16) for k in range(model.FFT_POINTS)]
+
+
+def conflict_map():
+    # lane 1 lands on other words of lane 0's SRAMs in every cycle, and lane 3
+    # on other words of lane 2's SRAMs for even bins
+    entries = model.contiguous_map()
+    for j in range(16):
+        entries[16 + j] = model.map_entry(1, 0, (j + 4) % 16)
+        if j % 2 == 0:
+            entries[48 + j] = model.map_entry(1, 2, (j + 8) % 16)
+    return entries
+
+
+def duplicate_map():
+    # lanes 0 and 1 share each position within a cycle, lanes 2 and 3 share
+    # positions across cycles
+    entries = [None] * model.FFT_POINTS
+    for j in range(16):
+        entries[j] = model.map_entry(1, 0, j)
+        entries[16 + j] = model.map_entry(1, 0, j)
+        entries[32 + j] = model.map_entry(1, 2, j // 2)
+        entries[48 + j] = model.map_entry(1, 3, j % 8)
+    return entries
+
+
+def merge_map():
+    # lanes 0 and 1 fill both halves of one word in every cycle, lane 2 asks
+    # for lane 1's half in four cycles
+    entries = [None] * model.FFT_POINTS
+    for j in range(16):
+        subcarrier = 0 if j < 8 else 1
+        entries[j] = model.map_entry(1, subcarrier, 2 * (j % 8))
+        entries[16 + j] = model.map_entry(1, subcarrier, 2 * (j % 8) + 1)
+        entries[32 + j] = model.map_entry(1, 2 if j < 8 else 3, 2 * (j % 8))
+        entries[48 + j] = model.map_entry(1, 2 if j < 8 else 3, 2 * (j % 8) + 1)
+        if j < 4:
+            entries[32 + j] = model.map_entry(1, 0, 2 * j + 1)
+    return entries
+
+
+def invalid_map():
+    return [model.map_entry(0, 0, 0)] * model.FFT_POINTS
+
+
+def random_map(rng):
+    return [model.map_entry(rng.random() < 0.8, rng.randrange(4), rng.randrange(16))
+            for _ in range(model.FFT_POINTS)]
+
+
+def all_maps():
+    rng = random.Random(MAP_SEED)
+    return [model.contiguous_map(), partial_map(), conflict_map(), duplicate_map(),
+            merge_map(), invalid_map(), random_map(rng), random_map(rng)]
+
+
+def write_maps(out_dir):
+    maps = all_maps()
+    words = [entry for entries in maps for entry in entries]
+    write_hex(os.path.join(out_dir, "maps.hex"), words, 3)
+
+    frames = group_frames(random_stream()[:MAP_GROUPS], False)
+    bins = [model.fft64(frame)[0] for frame in frames]
+    buffer_words = []
+    conflicts = []
+    for entries in maps:
+        for g in range(MAP_GROUPS):
+            words, conflict = model.route_frame(bins[g], entries)
+            for subcarrier in words:
+                buffer_words.extend(subcarrier)
+            conflicts.append(int(conflict))
+    write_hex(os.path.join(out_dir, "map_words.hex"), buffer_words, 14)
+    write_hex(os.path.join(out_dir, "map_conflict.hex"), conflicts, 1)
+    return conflicts
+
+
 def main(argv):
     out_dir = argv[1] if len(argv) > 1 else DEFAULT_OUT
     os.makedirs(out_dir, exist_ok=True)
@@ -155,6 +238,10 @@ def main(argv):
         zero = sum((flag >> 1) & 1 for flag in flags)
         print("%s: %d groups, %d saturate (normal overlap), %d (zero overlap)"
               % (name, len(flags), normal, zero))
+
+    conflicts = write_maps(out_dir)
+    print("maps: %d maps, conflict per map %s"
+          % (len(conflicts) // MAP_GROUPS, conflicts[::MAP_GROUPS]))
     return 0
 
 
