@@ -242,6 +242,21 @@ def test_framer_beat_in_empty_cycle():
     assert frames[1].sequence == 1
 
 
+def test_framer_pause_after_group():
+    samples = counting_samples(3 * 48, 0)
+    stream = converter_stream(samples[:48], 0, 0)
+    stream.extend([(0, None)] * 5)
+    stream.extend(converter_stream(samples[48:], 0))
+    frames, errors = model.framer(stream)
+
+    # no beat 16 cycles after the first group, so no overlap and no error
+    assert errors == []
+    assert [frame.start for frame in frames] == [0, 20, 36]
+    assert [frame.sequence for frame in frames] == [0, 1, 2]
+    assert frames[1].samples == [(0, 0)] * 16 + samples[48:96]
+    assert frames[2].carried and frames[2].samples == samples[80:144]
+
+
 def test_framer_enable():
     samples = counting_samples(4 * 48, 0)
     stream = converter_stream(samples, 0)
