@@ -114,7 +114,9 @@ The framer then sets ``STATUS.cadence_error``, drops the group and hunts
 again. An extra beat in the empty cycle that follows the twelfth beat of a
 group does not harm that group, which is whole, but it is still an error and
 the framer hunts again. After a whole group the framer stays locked, and a
-beat 16 cycles after the group's first beat starts the next group.
+beat 16 cycles after the group's first beat starts the next group. If no beat
+comes in that cycle, the converter has paused between groups. That is not a
+cadence error, and the framer hunts.
 
 Frames
 ~~~~~~
@@ -136,7 +138,9 @@ after the group's first beat is captured and carries the overlap in its
 first four cycles and beat i of the group in cycle 4 + i. A beat is delayed by
 5 − ⌊i/3⌋ cycles between the converter register and the FFT input register.
 If the group is dropped after its slot has started, the slot still runs for 16
-cycles, its remaining samples are zero, and the frame is marked cancelled.
+cycles and the frame is marked cancelled. The samples of the beats received
+before the error are sent as usual, and every later sample of the slot is
+zero.
 The FFT carries a cancelled frame to its output like any other, and the router
 writes none of its bins.
 
