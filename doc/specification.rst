@@ -138,9 +138,9 @@ after the group's first beat is captured and carries the overlap in its
 first four cycles and beat i of the group in cycle 4 + i. A beat is delayed by
 5 − ⌊i/3⌋ cycles between the converter register and the FFT input register.
 If the group is dropped after its slot has started, the slot still runs for 16
-cycles and the frame is marked cancelled. The samples of the beats received
-before the error are sent as usual, and every later sample of the slot is
-zero.
+cycles and the frame is marked cancelled. From the cycle in which the framer
+sees the error, the rest of the slot carries zeros. The content of a cancelled
+slot shows at the ports only through ``STATUS.saturation``.
 The FFT carries a cancelled frame to its output like any other, and the router
 writes none of its bins.
 
