@@ -1,0 +1,25 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# MODE
+# The flow leaves scan_en and test_mode free so that shift paths get hold
+# repair too. Both pins are static within a mode.
+if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+} else {
+  # Functional mode: scan muxes select D, clock gates follow their enables and
+  # the synchronized resets follow the reset pins.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+source [file join [file dirname [info script]] common.sdc]
+
+# TEST PORTS
+# In this mode the scan inputs reach only the deselected SI pins and the scan
+# outputs carry nothing that the top level reads, so neither is timed.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]

@@ -1,0 +1,116 @@
+include = "signoff/chengde_fdi.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/flow/results/asap7/chengde_fdi/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The specification budgets the functional ports in func alone. Shift times
+# them on the same budgets, so that no port goes untimed there.
+[[timing.port]]
+name = ["conv_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["tx_in*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["tx_out*"]
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["sub*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Clocks, resets and the scan ports in func take the same driver and load.
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "scan_*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# MACRO
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "APB request level into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "held in pclk registers while the request is high, read only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack", "u_regs.core_ready"]
+reason = "core acknowledge level and core reset state into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response", "u_regs.rsp_err"]
+reason = "held in clk registers while the acknowledge is high, taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, released through fdi_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode holds both synchronized resets released in shift, so the reset pins reach only the synchronizer flops"
+
+# POWER
+[power]
+workload = "test=workload"
