@@ -10,7 +10,7 @@ module ICGx1_ASAP7_75t_L (
 
   always_latch begin
     if (!CLK) begin
-      open_latch <= ENA | SE;
+      open_latch = ENA | SE;
     end
   end
 
