@@ -8,6 +8,8 @@
     "rtl/fdi_tx_pipe.sv",
     "rtl/fdi_conv_in.sv",
     "rtl/fdi_framer.sv",
+    "rtl/fdi_fft_pkg.sv",
+    "rtl/fdi_fft_twiddle.sv",
     "rtl/fdi_fft_sdf_stage.sv",
     "rtl/fdi_fft_rotator.sv",
     "rtl/fdi_fft_cross.sv",
@@ -15,8 +17,8 @@
     "rtl/fdi_router.sv",
     "rtl/fdi_bank_port.sv",
     "rtl/fdi_bank.sv",
-    "rtl/fdi_apb.sv",
     "rtl/fdi_cdc_bridge.sv",
+    "rtl/fdi_apb.sv",
     "rtl/fdi_regs.sv",
     "rtl/chengde_fdi.sv"
   ],
