@@ -36,6 +36,7 @@ module fdi_framer (
   logic        drop;
   logic        extra;
   logic        shift_overlap;
+  logic [1:0]  quarter;          // slot cycle divided by four
   logic [63:0] tap;
   logic [63:0] data_next;
 
@@ -45,6 +46,7 @@ module fdi_framer (
   assign at_last = (phase == PHASE_LAST);
   assign at_lock = (phase == PHASE_LOCK);
   assign expected = (phase[1:0] != 2'b11);
+  assign quarter = phase[3:2];
 
   // LOCK AND CADENCE
   assign start = beat_first & phase[4] & enable;
@@ -56,7 +58,7 @@ module fdi_framer (
   // Beat i arrives in phase i + i/3 and leaves in slot cycle 4 + i, which puts it in held[2] for
   // cycles 4 to 7, held[1] for 8 to 11 and held[0] for 12 to 15.
   always_comb begin
-    case (phase[3:2])
+    case (quarter)
       2'd0: tap = overlap_use ? overlap[0] : '0;
       2'd1: tap = held[2];
       2'd2: tap = held[1];
@@ -75,7 +77,7 @@ module fdi_framer (
   end
 
   // Slot cycles 0 to 3 read the overlap out and cycles 12 to 15 write the new tail in.
-  assign shift_overlap = start | (in_slot & ~(phase[3] ^ phase[2]));
+  assign shift_overlap = start | (in_slot & (quarter == 2'd0 | quarter == 2'd3));
 
   // CONTROL
   always_ff @(posedge clk) begin
