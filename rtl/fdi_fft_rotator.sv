@@ -1,0 +1,287 @@
+// Complex rotator by a table twiddle with one rounding half up and saturation per component.
+module fdi_fft_rotator #(
+  parameter int IN_WIDTH = 10,
+  parameter int KIND = 0,          // twiddle table, see fdi_fft_twiddle
+  parameter int LANE = 0,
+  parameter int STEPS = 3,         // 3: tree, low sum, high sum and clip; 4: clip on its own
+  parameter int SPLIT = 13         // first bit of the high sum
+) (
+  input  logic                clk,
+  input  logic                core_rst_n,
+  input  logic                start_next,   // in_start of the next cycle
+  input  logic [IN_WIDTH-1:0] in_i,
+  input  logic [IN_WIDTH-1:0] in_q,
+  output logic                out_start,
+  output logic                busy,
+  output logic                saturation,
+  output logic [IN_WIDTH-1:0] out_i,
+  output logic [IN_WIDTH-1:0] out_q
+);
+
+  localparam int PRODUCT = IN_WIDTH + 11;      // holds a x c + b x s and the rounding
+  localparam int ROUNDED = PRODUCT - 10;
+  localparam int HIGH = PRODUCT - SPLIT;
+  localparam int LOW = SPLIT - 10;
+  localparam logic [IN_WIDTH-1:0] MAXIMUM = {1'b0, {(IN_WIDTH-1){1'b1}}};
+  localparam logic [IN_WIDTH-1:0] MINIMUM = {1'b1, {(IN_WIDTH-1){1'b0}}};
+
+  // PARTIAL PRODUCTS
+  // Radix-4 Booth rows of x t. The sign of each row is extended by inverting its top bit and
+  // adding a constant, and the +1 of a negative row goes into a free bit of the next row.
+  function automatic logic [PRODUCT-1:0] booth_row(
+    input logic [IN_WIDTH-1:0] x,
+    input logic [11:0]         t,
+    input int                  digit,
+    input logic                invert   // rows of -t
+  );
+    logic [12:0]         extended;
+    logic [2:0]          bits;
+    logic                one;
+    logic                two;
+    logic                negative;
+    logic [IN_WIDTH:0]   magnitude;
+    logic [IN_WIDTH:0]   flipped;
+    logic [PRODUCT-1:0]  row;
+    extended = {t, 1'b0};
+    bits = extended[2*digit +: 3];
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    negative = bits[2] ^ invert;
+    if (one) begin
+      magnitude = {x[IN_WIDTH-1], x};
+    end else if (two) begin
+      magnitude = {x, 1'b0};
+    end else begin
+      magnitude = '0;
+    end
+    flipped = magnitude ^ {(IN_WIDTH+1){negative}};
+    row = '0;
+    row[2*digit +: IN_WIDTH+1] = {~flipped[IN_WIDTH], flipped[IN_WIDTH-1:0]};
+    if (digit > 0) begin
+      row[2*digit-2] = bits[0] ^ invert;
+    end
+    return row;
+  endfunction
+
+  // Sign constants of the twelve rows and the rounding half
+  function automatic logic [PRODUCT-1:0] offset();
+    logic [PRODUCT-1:0] value;
+    value = PRODUCT'(512);
+    for (int digit = 0; digit < 6; digit++) begin
+      value = value - (PRODUCT'(2) << (IN_WIDTH + 2 * digit));
+    end
+    return value;
+  endfunction
+
+  localparam logic [PRODUCT-1:0] OFFSET = offset();
+
+  // +1 of the top rows of both products at bit 10
+  function automatic logic [PRODUCT-1:0] last_row(input logic first, input logic second);
+    return OFFSET + (PRODUCT'(first) << 10) + (PRODUCT'(second) << 10);
+  endfunction
+
+  function automatic logic [2*PRODUCT-1:0] compress(
+    input logic [PRODUCT-1:0] x,
+    input logic [PRODUCT-1:0] y,
+    input logic [PRODUCT-1:0] z
+  );
+    logic [PRODUCT-1:0] sum;
+    logic [PRODUCT-1:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Thirteen rows to two in five levels of carry-save adders
+  function automatic logic [2*PRODUCT-1:0] reduce(input logic [12:0][PRODUCT-1:0] rows);
+    logic [8:0][PRODUCT-1:0] first;
+    logic [5:0][PRODUCT-1:0] second;
+    logic [3:0][PRODUCT-1:0] third;
+    logic [2:0][PRODUCT-1:0] fourth;
+    logic [2*PRODUCT-1:0]    pair;
+    for (int k = 0; k < 4; k++) begin
+      pair = compress(rows[3*k], rows[3*k+1], rows[3*k+2]);
+      first[2*k] = pair[PRODUCT-1:0];
+      first[2*k+1] = pair[2*PRODUCT-1:PRODUCT];
+    end
+    first[8] = rows[12];
+    for (int k = 0; k < 3; k++) begin
+      pair = compress(first[3*k], first[3*k+1], first[3*k+2]);
+      second[2*k] = pair[PRODUCT-1:0];
+      second[2*k+1] = pair[2*PRODUCT-1:PRODUCT];
+    end
+    for (int k = 0; k < 2; k++) begin
+      pair = compress(second[3*k], second[3*k+1], second[3*k+2]);
+      third[2*k] = pair[PRODUCT-1:0];
+      third[2*k+1] = pair[2*PRODUCT-1:PRODUCT];
+    end
+    pair = compress(third[0], third[1], third[2]);
+    fourth[0] = pair[PRODUCT-1:0];
+    fourth[1] = pair[2*PRODUCT-1:PRODUCT];
+    fourth[2] = third[3];
+    return compress(fourth[0], fourth[1], fourth[2]);
+  endfunction
+
+  function automatic logic [IN_WIDTH-1:0] clip(input logic [ROUNDED-1:0] value);
+    if (value[ROUNDED-1] == value[ROUNDED-2]) begin
+      return value[IN_WIDTH-1:0];
+    end
+    return value[ROUNDED-1] ? MINIMUM : MAXIMUM;
+  endfunction
+
+  function automatic logic clipped(input logic [ROUNDED-1:0] value);
+    return value[ROUNDED-1] ^ value[ROUNDED-2];
+  endfunction
+
+  // CONTROL
+  // phase is the position of the element at the input and addresses the twiddle of the next one.
+  (* keep *) logic [3:0] phase;
+  (* keep *) logic       active;
+
+  logic [3:0] address;
+  logic [STEPS-2:0] valid;   // an element of a frame in the registers after steps 1 to STEPS - 1
+
+  assign address = start_next ? 4'd0 : phase + 4'd1;
+  assign busy = active;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      active <= 1'b0;
+    end else if (start_next) begin
+      active <= 1'b1;
+    end else if (phase == 4'd15) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase <= address;
+    out_start <= active & (phase == 4'(STEPS - 1));
+    valid <= {valid[STEPS-3:0], active};
+  end
+
+  if (KIND == 1 && LANE == 0) begin : g_delay
+    // W64^0 is exact, so lane 0 only matches the latency of the other lanes.
+    logic [IN_WIDTH-1:0] delay_i [STEPS-1];
+    logic [IN_WIDTH-1:0] delay_q [STEPS-1];
+
+    always_ff @(posedge clk) begin
+      delay_i[0] <= in_i;
+      delay_q[0] <= in_q;
+      for (int k = 1; k < STEPS - 1; k++) begin
+        delay_i[k] <= delay_i[k-1];
+        delay_q[k] <= delay_q[k-1];
+      end
+      out_i <= delay_i[STEPS-2];
+      out_q <= delay_q[STEPS-2];
+    end
+
+    assign saturation = 1'b0;
+  end else begin : g_rotate
+    // TWIDDLE
+    (* keep *) logic [11:0] twiddle_cosine;
+    (* keep *) logic [11:0] twiddle_sine;
+
+    logic [11:0] cosine_next;
+    logic [11:0] sine_next;
+
+    fdi_fft_twiddle #(
+      .KIND (KIND),
+      .LANE (LANE)
+    ) u_twiddle (
+      .position (address),
+      .cosine   (cosine_next),
+      .sine     (sine_next)
+    );
+
+    always_ff @(posedge clk) begin
+      twiddle_cosine <= cosine_next;
+      twiddle_sine <= sine_next;
+    end
+
+    // STEP 1: PRODUCTS TO CARRY-SAVE
+    // real = a c + b s and imag = b c - a s for W = c - j s
+    logic [12:0][PRODUCT-1:0] real_rows;
+    logic [12:0][PRODUCT-1:0] imag_rows;
+    logic [PRODUCT-1:0]       real_sum;
+    logic [PRODUCT-1:0]       real_carry;
+    logic [PRODUCT-1:0]       imag_sum;
+    logic [PRODUCT-1:0]       imag_carry;
+
+    always_comb begin
+      for (int digit = 0; digit < 6; digit++) begin
+        real_rows[digit] = booth_row(in_i, twiddle_cosine, digit, 1'b0);
+        real_rows[6+digit] = booth_row(in_q, twiddle_sine, digit, 1'b0);
+        imag_rows[digit] = booth_row(in_q, twiddle_cosine, digit, 1'b0);
+        imag_rows[6+digit] = booth_row(in_i, twiddle_sine, digit, 1'b1);
+      end
+      real_rows[12] = last_row(twiddle_cosine[11], twiddle_sine[11]);
+      imag_rows[12] = last_row(twiddle_cosine[11], ~twiddle_sine[11]);
+    end
+
+    always_ff @(posedge clk) begin
+      {real_carry, real_sum} <= reduce(real_rows);
+      {imag_carry, imag_sum} <= reduce(imag_rows);
+    end
+
+    // STEP 2: LOW SUM
+    // Only the carry out of the bits below the rounding point is kept from them.
+    logic [SPLIT:0]    real_low_next;
+    logic [SPLIT:0]    imag_low_next;
+    logic [LOW-1:0]    real_low;
+    logic [LOW-1:0]    imag_low;
+    logic              real_low_carry;
+    logic              imag_low_carry;
+    logic [HIGH-1:0]   real_high_sum;
+    logic [HIGH-1:0]   real_high_carry;
+    logic [HIGH-1:0]   imag_high_sum;
+    logic [HIGH-1:0]   imag_high_carry;
+
+    assign real_low_next = {1'b0, real_sum[SPLIT-1:0]} + {1'b0, real_carry[SPLIT-1:0]};
+    assign imag_low_next = {1'b0, imag_sum[SPLIT-1:0]} + {1'b0, imag_carry[SPLIT-1:0]};
+
+    always_ff @(posedge clk) begin
+      real_low_carry <= real_low_next[SPLIT];
+      imag_low_carry <= imag_low_next[SPLIT];
+      real_low <= real_low_next[SPLIT-1:10];
+      imag_low <= imag_low_next[SPLIT-1:10];
+      real_high_sum <= real_sum[PRODUCT-1:SPLIT];
+      real_high_carry <= real_carry[PRODUCT-1:SPLIT];
+      imag_high_sum <= imag_sum[PRODUCT-1:SPLIT];
+      imag_high_carry <= imag_carry[PRODUCT-1:SPLIT];
+    end
+
+    // STEP 3: HIGH SUM AND CLIP
+    logic [ROUNDED-1:0] real_rounded;
+    logic [ROUNDED-1:0] imag_rounded;
+
+    logic [HIGH:0] real_high;
+    logic [HIGH:0] imag_high;
+
+    // The low bit carries the carry of the low sum into the high one.
+    assign real_high = {real_high_sum, 1'b1} + {real_high_carry, real_low_carry};
+    assign imag_high = {imag_high_sum, 1'b1} + {imag_high_carry, imag_low_carry};
+    assign real_rounded = {real_high[HIGH:1], real_low};
+    assign imag_rounded = {imag_high[HIGH:1], imag_low};
+
+    if (STEPS == 3) begin : g_three
+      always_ff @(posedge clk) begin
+        out_i <= clip(real_rounded);
+        out_q <= clip(imag_rounded);
+        saturation <= valid[1] & (clipped(real_rounded) | clipped(imag_rounded));
+      end
+    end else begin : g_four
+      logic [ROUNDED-1:0] real_held;
+      logic [ROUNDED-1:0] imag_held;
+
+      always_ff @(posedge clk) begin
+        real_held <= real_rounded;
+        imag_held <= imag_rounded;
+        out_i <= clip(real_held);
+        out_q <= clip(imag_held);
+        saturation <= valid[2] & (clipped(real_held) | clipped(imag_held));
+      end
+    end
+  end
+
+endmodule

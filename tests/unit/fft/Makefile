@@ -1,0 +1,53 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/fft
+RTL := $(ROOT)/rtl
+THREADS := 3
+
+SOURCES := $(RTL)/fdi_fft_pkg.sv $(RTL)/fdi_fft_twiddle.sv $(RTL)/fdi_fft_sdf_stage.sv \
+  $(RTL)/fdi_fft_rotator.sv $(RTL)/fdi_fft_cross.sv $(RTL)/fdi_fft.sv fdi_fft_tb.sv
+
+RUNS := random:1 gaps:2 gaps:3 fullscale:4 fullscale:5 reset:6 reset:7
+
+.PHONY: bench build vectors synth clean
+
+build: $(BUILD)/bench/Vfdi_fft_tb
+
+$(BUILD)/bench/Vfdi_fft_tb: $(SOURCES)
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique \
+	  --top-module fdi_fft_tb -Mdir $(BUILD)/bench $(SOURCES) > $(BUILD)/bench/verilate.log 2>&1 || \
+	  (tail -30 $(BUILD)/bench/verilate.log; exit 1)
+
+vectors: $(BUILD)/vectors/random_satcycles.hex $(BUILD)/vectors/fullscale_satcycles.hex
+
+$(BUILD)/vectors/%_satcycles.hex: make_saturation.py $(ROOT)/model/fdi_model.py $(ROOT)/tests/cases/%_beats.hex $(ROOT)/tests/cases/%_sat.hex
+	python3 make_saturation.py $* $(BUILD)/vectors
+
+# Every run starts from random flop values and runs from the project root.
+bench: build vectors
+	@fail=0; \
+	for run in $(RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  log=$(BUILD)/bench/$$test-$$seed.log; \
+	  (cd $(ROOT) && $(BUILD)/bench/Vfdi_fft_tb +test=$$test +seed=$$seed +vectors=$(BUILD)/vectors/ \
+	    +verilator+seed+$$seed +verilator+rand+reset+2) > $$log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then echo "PASS $$test seed $$seed: $$(grep frames $$log)"; \
+	  else echo "FAIL $$test seed $$seed"; grep -m 10 "FAIL" $$log; fail=1; fi; \
+	done; \
+	exit $$fail
+
+# Trial synthesis and timing of the FFT alone
+synth:
+	mkdir -p $(BUILD)/synth/lib
+	for library in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*; do \
+	  name=$$(basename $$library .gz); \
+	  [ -f $(BUILD)/synth/lib/$$name ] || { case $$library in *.gz) zcat $$library;; *) cat $$library;; esac; } > $(BUILD)/synth/lib/$$name; \
+	done
+	cd $(BUILD)/synth && FFT_BUILD=$(BUILD)/synth yosys -c $(CURDIR)/synth.tcl > synth.log 2>&1 || (tail -20 synth.log; exit 1)
+	cd $(BUILD)/synth && FFT_BUILD=$(BUILD)/synth sta -exit $(CURDIR)/sta.tcl > sta.log 2>&1 || (tail -20 sta.log; exit 1)
+	grep -E "^UNIT|^FANOUT" $(BUILD)/synth/sta.log
+	grep -E "cells$$|DFFHQN" $(BUILD)/synth/cells.txt
+
+clean:
+	rm -rf $(BUILD)/bench $(BUILD)/vectors
