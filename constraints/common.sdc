@@ -55,6 +55,19 @@ set_input_delay {*}$pclk_edge -min 0 $apb_inputs
 set_output_delay {*}$pclk_edge -max 4000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 
+# SCAN CHAINS
+# Chains 0 to 14 shift on clk and chain 15 on pclk
+set clk_chain_inputs [get_ports {scan_in[14:0]}]
+set clk_chain_outputs [get_ports {scan_out[14:0]}]
+set_input_delay {*}$clk_edge -max 2000 $clk_chain_inputs
+set_input_delay {*}$clk_edge -min 0 $clk_chain_inputs
+set_output_delay {*}$clk_edge -max 2000 $clk_chain_outputs
+set_output_delay {*}$clk_edge -min 0 $clk_chain_outputs
+set_input_delay {*}$pclk_edge -max 2000 [get_ports scan_in[15]]
+set_input_delay {*}$pclk_edge -min 0 [get_ports scan_in[15]]
+set_output_delay {*}$pclk_edge -max 2000 [get_ports scan_out[15]]
+set_output_delay {*}$pclk_edge -min 0 [get_ports scan_out[15]]
+
 # CROSSINGS
 # clk and pclk are asynchronous. Every path between them ends at the first
 # flop of a two-flop synchronizer (request, acknowledge, core ready) or at a

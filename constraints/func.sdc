@@ -19,7 +19,8 @@ if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
 source [file join [file dirname [info script]] common.sdc]
 
 # TEST PORTS
-# In this mode the scan inputs reach only the deselected SI pins and the scan
-# outputs carry nothing that the top level reads, so neither is timed.
+# The chains shift only in shift mode. Here the scan inputs reach only the
+# deselected SI pins and the scan outputs carry nothing that the top level
+# reads, so neither is timed.
 set_false_path -from [get_ports scan_in[*]]
 set_false_path -to [get_ports scan_out[*]]
