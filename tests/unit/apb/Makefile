@@ -1,0 +1,60 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/apb
+RTL := $(ROOT)/rtl
+THREADS := 2
+
+SOURCES := $(RTL)/fdi_sync.sv $(RTL)/fdi_reset_sync.sv $(RTL)/fdi_clock_gate.sv \
+  $(RTL)/fdi_apb.sv $(RTL)/fdi_cdc_bridge.sv $(RTL)/fdi_regs.sv \
+  icg_cell.sv fdi_apb_tb.sv
+
+RUNS := directed:1 directed:2 cut_core:3 cut_apb:4 cut_both:5 random:6 random:7 random:8
+
+.PHONY: bench build faults clean
+
+build: $(BUILD)/bench/Vfdi_apb_tb
+
+$(BUILD)/bench/Vfdi_apb_tb: $(SOURCES)
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique \
+	  --top-module fdi_apb_tb -Mdir $(BUILD)/bench $(SOURCES) > $(BUILD)/bench/verilate.log 2>&1 || \
+	  (tail -30 $(BUILD)/bench/verilate.log; exit 1)
+
+# Every run starts from random flop and latch values.
+bench: build
+	@fail=0; \
+	for run in $(RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  log=$(BUILD)/bench/$$test-$$seed.log; \
+	  $(BUILD)/bench/Vfdi_apb_tb +test=$$test +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 +verilator+quiet > $$log 2>&1; \
+	  if [ "$$(grep -v "^- " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "FAIL" $$log; then echo "PASS $$test seed $$seed"; \
+	  else echo "FAIL $$test seed $$seed"; grep -m 10 "FAIL" $$log; fail=1; fi; \
+	done; \
+	exit $$fail
+
+# Each line of faults.txt plants one fault in a copy of the RTL, and the
+# bench must fail on it.
+faults:
+	@fail=0; number=0; \
+	while IFS=$$(printf '\t') read -r file edit text; do \
+	  number=$$((number + 1)); dir=$(BUILD)/faults/$$number; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(RTL)/fdi_sync.sv $(RTL)/fdi_reset_sync.sv $(RTL)/fdi_clock_gate.sv $(RTL)/fdi_apb.sv $(RTL)/fdi_cdc_bridge.sv $(RTL)/fdi_regs.sv icg_cell.sv fdi_apb_tb.sv $$dir/rtl/; \
+	  sed -i "$$edit" $$dir/rtl/$$file; \
+	  if cmp -s $$dir/rtl/$$file $(RTL)/$$file; then echo "fault $$number not planted: $$text"; fail=1; continue; fi; \
+	  (cd $$dir/rtl && verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module fdi_apb_tb -Mdir $$dir/obj fdi_sync.sv fdi_reset_sync.sv fdi_clock_gate.sv fdi_apb.sv fdi_cdc_bridge.sv fdi_regs.sv icg_cell.sv fdi_apb_tb.sv) > $$dir/verilate.log 2>&1 || \
+	    { echo "fault $$number does not build: $$text"; fail=1; continue; }; \
+	  caught=""; \
+	  for run in $(RUNS); do \
+	    test=$${run%%:*}; seed=$${run##*:}; \
+	    timeout 120 $$dir/obj/Vfdi_apb_tb +test=$$test +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 +verilator+quiet > $$dir/$$test-$$seed.log 2>&1; \
+	    if [ "$$(grep -v "^- " $$dir/$$test-$$seed.log | tail -1)" != "BENCH PASS" ] || grep -q "FAIL" $$dir/$$test-$$seed.log; then caught="$$caught $$test-$$seed"; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "fault $$number caught by$$caught: $$text"; \
+	  else echo "fault $$number MISSED: $$text"; fail=1; fi; \
+	done < faults.txt; \
+	exit $$fail
+
+clean:
+	rm -rf $(BUILD)/bench
