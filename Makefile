@@ -1,0 +1,133 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+SIGNOFF_CONFIG ?= signoff/chengde_fdi.toml
+override NUM_CORES := 8
+
+# ORFS
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# add to it. DFFHQx4 is barred because it has no scan twin, and RVT because
+# its buffers are read only as the port drivers of the SDC.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+WORK := $(abspath $(FLOW_BUILD))
+RESULTS := $(WORK)/results/asap7/chengde_fdi/base
+REPORTS := $(WORK)/reports/asap7/chengde_fdi/base
+LOGS := $(WORK)/logs/asap7/chengde_fdi/base
+OBJECTS := $(WORK)/objects/asap7/chengde_fdi/base
+STAMPS := $(FLOW_BUILD)/stamps
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) \
+	PROJECT_ROOT=$(CURDIR) \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Shell with the ORFS variables of this design, for own scripts
+ORFS_ENV = source $(OBJECTS)/vars.sh && cd $(FLOW_HOME) &&
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Constraints that the flow reads
+SDC_FILES = $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))common.sdc)
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# STAGE KEYS
+# A key holds the contents of a stage's inputs: files, the stage's own
+# section of flow/config.mk and the result of the stage before. It is
+# rewritten only when that content changes, so a stage reruns for a real
+# change and never for a touched file.
+config_section = awk -v want=' $(1) ' '/^\# [A-Z]+$$/ { on = index(want, " " substr($$0, 3) " ") > 0 } on' flow/config.mk
+
+define write_key
+	@mkdir -p $(STAMPS)
+	@{ $(if $(2),cat $(2);) sha256sum $(1); $(call config_section,COMMON $(3)); echo '$(DONT_USE_CELLS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+TOOLS_KEY = $(STAMPS)/tools.txt
+
+$(TOOLS_KEY): FORCE
+	@mkdir -p $(STAMPS)
+	@{ yosys -V; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(STAMPS)/synth.key: FORCE | $(TOOLS_KEY)
+	$(call write_key,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) flow/flow.sdc flow/synth.tcl,$(TOOLS_KEY),SYNTHESIS)
+
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
+	$(call write_key,flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl,$<,FLOORPLAN)
+
+$(STAMPS)/pdn.key: $(STAMPS)/floorplan.done FORCE
+	$(call write_key,flow/setup.tcl flow/pdn.tcl,$<,POWER)
+
+$(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
+	$(call write_key,flow/setup.tcl flow/place.tcl,$<,PLACEMENT)
+
+$(STAMPS)/place_check.key: $(STAMPS)/place.done FORCE
+	$(call write_key,flow/setup.tcl flow/check_place.tcl $(SDC_FILES) $(wildcard constraints/*.sdc) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml),$<,)
+
+# STAGES
+# Each stage runs the ORFS steps unconditionally and saves its database
+# there. The done file carries the key forward, except after synthesis,
+# where it holds the netlist, so that an RTL edit that leaves the netlist
+# alone reruns nothing after it.
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	sha256sum $(RESULTS)/1_2_yosys.v | cut -d ' ' -f 1 > $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(STAMPS)/pdn.done: $(STAMPS)/pdn.key
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(ORFS) do-place
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+# PLACEMENT CHECKS
+# The placed design must be fully constrained, legal and supplied, and its
+# constraints must pass the early sign-off run.
+$(STAMPS)/place_check.done: $(STAMPS)/place_check.key $(OBJECTS)/vars.sh
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/check_place.tcl 2>&1 | tee $(LOGS)/3_check.log
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(FLOW_BUILD)/early 2>&1 | tee $(LOGS)/3_early.log
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(OBJECTS)/vars.sh: $(STAMPS)/synth.key
+	$(ORFS) vars
+
+# TARGETS
+.PHONY: synth floorplan place report picture elapsed clean FORCE
+
+synth: $(STAMPS)/synth.done
+
+floorplan: $(STAMPS)/pdn.done
+
+place: $(STAMPS)/place_check.done
+
+report: $(STAMPS)/place.done $(OBJECTS)/vars.sh
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/report_place.tcl 2>&1 | tee $(LOGS)/3_report.log
+
+picture: $(STAMPS)/place.done $(OBJECTS)/vars.sh
+	$(ORFS_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(CURDIR)/flow/picture.tcl 2>&1 | tee $(LOGS)/3_picture.log
+
+elapsed:
+	$(ORFS) elapsed
+
+clean:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:

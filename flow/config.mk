@@ -1,0 +1,60 @@
+# COMMON
+export DESIGN_NAME = chengde_fdi
+export PLATFORM = asap7
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON)))
+export FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+
+# The flow leaves scan_en and test_mode free, so that shift paths get hold
+# repair as well.
+export SDC_TEST_PINS_FREE = 1
+export SYNTH_HDL_FRONTEND = slang
+
+# LVT comes first, so it gives the flops, ties and clock buffers
+export ASAP7_USE_VT = LVT SLVT
+
+# CORNER picks the Liberty that Yosys maps to and the supply of the drop analysis
+export CORNER = WC
+export CORNERS = slow fast
+
+# The SDC drives the inputs with the RVT BUFx2 of the port budgets, so the
+# RVT buffers are read at both corners and barred from the netlist.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# The stock adder map ties every sum to FAx1 and HAxp5, which are slow at SS
+export ADDER_MAP_FILE =
+
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth.tcl
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# POWER
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl

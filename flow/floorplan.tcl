@@ -1,0 +1,57 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+# SYNTHESIZED AREA
+set db [ord::get_db]
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[fdi::microns [$master getWidth]] * [fdi::microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set twin_area [expr {[fdi::microns [$twin getWidth]] * [fdi::microns [$twin getHeight]]}]
+    set scan_area [expr {$scan_area + $twin_area - $area}]
+    incr flops
+  }
+}
+
+# CORE AND DIE
+# The core is sized for the synthesized netlist. The scan swap that follows
+# adds scan_area on top of the starting utilization.
+set area [expr {($cell_area + $macro_area) / $fdi::utilization}]
+set width [expr {sqrt($area * $fdi::aspect_ratio)}]
+set width_min [fdi::band_width_min]
+if {$width < $width_min} {
+  utl::warn FLW 903 "core width [format %.1f $width] um is raised to the SRAM band's [format %.1f $width_min] um"
+  set width $width_min
+}
+set site_width 0.054
+set row_block 2.16
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {round($area / $width / $row_block) * $row_block}]
+
+set margin $fdi::core_margin
+set x1 [expr {$margin + $width}]
+set y1 [expr {$margin + $height}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $x1 $y1]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+
+set report [open $::env(REPORTS_DIR)/2_floorplan_size.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "scan_area_um2 %.1f" $scan_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report "plain_flops $flops"
+puts $report [format "core_um %.3f x %.3f" $width $height]
+puts $report [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($width * $height)}]]
+puts $report [format "utilization_with_scan %.3f" [expr {($cell_area + $scan_area + $macro_area) / ($width * $height)}]]
+puts $report "core_area $::env(CORE_AREA)"
+puts $report "die_area $::env(DIE_AREA)"
+close $report
+utl::info FLW 904 "core $::env(CORE_AREA), die $::env(DIE_AREA)"

@@ -1,0 +1,35 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/3_timing.txt w]
+
+# SUMMARY
+# The scene commands answer in seconds.
+foreach corner {slow fast} {
+  foreach {check min_max} {setup max hold min} {
+    puts $report [format "%-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
+      [expr {1e12 * [sta::worst_slack_scene $corner $min_max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
+  }
+}
+puts $report ""
+
+# WORST PATHS AT SS
+set rows {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  lappend rows [list [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] \
+    [get_name [get_property $path endpoint_clock]]]
+}
+puts $report [format "%8s  %-64s %-64s %s" slack startpoint endpoint clock]
+foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+  puts $report [format "%8.1f  %-64s %-64s %s" {*}$row]
+}
+close $report
+
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \
+  > $::env(REPORTS_DIR)/3_timing_paths.txt
+report_design_area
