@@ -5,10 +5,11 @@ set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # MODE
-# The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair too. Both pins are static within a mode.
+# The flow leaves scan_en and test_mode free, so that shift paths get hold
+# repair too. Both pins are static within a mode, so only their hold is timed.
 if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 } else {
   # Functional mode: scan muxes select D, clock gates follow their enables and
   # the synchronized resets follow the reset pins.
@@ -21,6 +22,6 @@ source [file join [file dirname [info script]] common.sdc]
 # TEST PORTS
 # The chains shift only in shift mode. Here the scan inputs reach only the
 # deselected SI pins and the scan outputs carry nothing that the top level
-# reads, so neither is timed.
-set_false_path -from [get_ports scan_in[*]]
-set_false_path -to [get_ports scan_out[*]]
+# reads, so only their hold is timed, on the budgets of shift mode.
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]
