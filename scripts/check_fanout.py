@@ -19,7 +19,7 @@ def pattern(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("design", help="routed netlist (.v) or DEF")
+    parser.add_argument("design", help="routed netlist (.v), DEF or database")
     arguments = parser.parse_args()
     masters = read_lef()
     design = read_design(arguments.design)

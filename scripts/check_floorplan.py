@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 from design_files import (BUFFER, CLOCK_GATE, INVERTER, component_box, connectivity, core_box, fail, inputs_of, outputs_of,
-                          physical_only, read_def, read_lef)
+                          physical_only, read_design, read_lef)
 
 UTILIZATION_PCT = (50.0, 54.0)
 ASPECT = (1.5, 1.7)
@@ -231,13 +231,13 @@ def chains(design, masters):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("floorplan", help="DEF of the floorplan as sized, before scan replacement and placement")
-    parser.add_argument("placed", help="DEF after global placement and scan stitching")
+    parser.add_argument("floorplan", help="DEF or database of the floorplan")
+    parser.add_argument("placed", help="DEF or database after global placement and scan stitching")
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
     arguments = parser.parse_args()
     masters = read_lef()
-    start(read_def(arguments.floorplan), masters)
-    design = read_def(arguments.placed)
+    start(read_design(arguments.floorplan), masters)
+    design = read_design(arguments.placed)
     pins(design)
     boxes = macros(design, masters)
     keep_outs(design, masters, boxes)

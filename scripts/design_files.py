@@ -1,6 +1,9 @@
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -234,7 +237,29 @@ def read_verilog(path):
 
 
 def read_design(path):
+    if str(path).endswith(".odb"):
+        written = def_of(path)
+        design = read_def(written)
+        shutil.rmtree(written.parent)
+        return design
     return read_verilog(path) if str(path).endswith((".v", ".v.gz")) else read_def(path)
+
+
+def def_of(odb):
+    """A DEF of an OpenROAD database, written beside it in a temporary folder."""
+    if not Path(odb).exists():
+        fail(f"no database at {odb}")
+    folder = Path(tempfile.mkdtemp(prefix="def_"))
+    script, target = folder / "write.tcl", folder / (Path(odb).stem + ".def")
+    script.write_text(f"read_db {{{Path(odb).resolve()}}}\nwrite_def {{{target}}}\n")
+    try:
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)], check=True,
+                       stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=900)
+    except (OSError, subprocess.SubprocessError) as error:
+        fail(f"openroad could not write a DEF of {odb}: {error}")
+    if not target.exists():
+        fail(f"openroad wrote no DEF of {odb}")
+    return target
 
 
 def connectivity(design, masters):
