@@ -7,12 +7,11 @@ import tempfile
 from dataclasses import dataclass, field
 from pathlib import Path
 
-KIT_LEF = Path(os.path.expandvars("$FLOW_HOME/platforms/asap7/lef"))
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 BUFFER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
 REGISTER = re.compile(r"(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
-ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MYR90", "FW": "MXR90"}
 
 
 def fail(message):
@@ -175,7 +174,7 @@ def read_def(path):
             for at, word in enumerate(words):
                 following = words[at + 1] if at + 1 < len(words) else ""
                 if word == "NET":
-                    net = following
+                    net = following.replace("\\", "")
                 elif word == "DIRECTION":
                     direction = following
                 elif word == "USE":
