@@ -20,35 +20,38 @@ STAGES = {
     "router_broadcast": ["u_router.bc_*"],
     "router_bank_port": ["u_bank*.write_port*.u_port.*"],
 }
-ENDPOINT = re.compile(r"^(\S+)/(\w+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", re.M)
+RESETS = ["u_core_reset_sync.*", "u_apb_reset_sync.*"]
+PATH = re.compile(r"^(\S+) \([^)]*\)\s+(\S+)/(\w+) \(\S+\)\s+(-?[\d.]+)\s*$", re.M)
 
 
-def pattern(text):
-    return re.compile(".*".join(map(re.escape, text.split("*"))) + r"$")
+def pattern(names):
+    return re.compile("|".join(".*".join(map(re.escape, name.split("*"))) for name in names) + r"$")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="report_checks -path_delay max -format end -group_path_count 1000000 -endpoint_path_count 1, in ps")
+    parser.add_argument("report", help="report_checks -path_delay max -format summary -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint, in ps")
     arguments = parser.parse_args()
     if not Path(arguments.report).exists():
         fail(f"no report at {arguments.report}")
     text = Path(arguments.report).read_text(errors="replace").replace("\\", "")
-    ends = ENDPOINT.findall(re.sub(r"\n\s+(?=\()", " ", text))
-    if not ends:
-        fail(f"no endpoints in {arguments.report}")
+    paths = PATH.findall(text)
+    if not paths:
+        fail(f"no paths in {arguments.report}")
+    resets, stages = pattern(RESETS), {stage: pattern(names) for stage, names in STAGES.items()}
     worst = {}
-    for instance, pin, _, required, actual, slack in ends:
+    for start, instance, pin, slack in paths:
+        if resets.match(start):
+            continue
         register = instance.split("$")[0]
-        for stage, patterns in STAGES.items():
-            if any(pattern(text).match(register) for text in patterns):
-                if stage not in worst or float(slack) < worst[stage][0]:
-                    worst[stage] = (float(slack), float(actual), f"{instance}/{pin}")
+        for stage, registers in stages.items():
+            if registers.match(register) and (stage not in worst or float(slack) < worst[stage][0]):
+                worst[stage] = (float(slack), start, f"{instance}/{pin}")
     missing = [stage for stage in STAGES if stage not in worst]
     if missing:
-        fail(f"no endpoint of {missing} in {len(ends)} endpoints")
-    for stage, (slack, actual, endpoint) in worst.items():
-        print(f"{stage} slack {slack:.1f} ps arrival {actual:.1f} ps at {endpoint}")
+        fail(f"no path into {missing} among {len(paths)} paths")
+    for stage, (slack, start, end) in worst.items():
+        print(f"{stage} {slack:.1f} ps from {start} to {end}")
     low, high = min(worst, key=lambda stage: worst[stage][0]), max(worst, key=lambda stage: worst[stage][0])
     spread = worst[high][0] - worst[low][0]
     good = spread <= SPREAD_PS
