@@ -34,9 +34,6 @@ module fdi_bank #(
   localparam int CREDITS = 5;
 
   // WRITE PORTS
-  logic       record_set [2];
-  logic [6:0] record_address [2];
-  logic [1:0] record_halves [2];
   logic       write_enable [2];
   logic [6:0] write_address [2];
   logic [63:0] write_data [2];
@@ -55,9 +52,6 @@ module fdi_bank #(
       .bc_hit         (bc_hit),
       .bc_sub         (bc_sub),
       .bc_pos         (bc_pos),
-      .record_set     (record_set[sram]),
-      .record_address (record_address[sram]),
-      .record_halves  (record_halves[sram]),
       .wen            (write_enable[sram]),
       .waddr          (write_address[sram]),
       .wdata          (write_data[sram]),
@@ -114,20 +108,35 @@ module fdi_bank #(
 
   // WRITTEN-HALF RECORD
   // Bit p of slot n says that position p of the frame in slot n was written.
+  // The record follows the SRAM writes, one edge after the bank write
+  // register, and is read one edge after the read is issued. The last read
+  // of a lost frame then still sees its bits at the edge that clears them.
   logic [15:0] record [32];
+  logic        clear;
+  logic [4:0]  clear_slot;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= bc_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_slot <= bc_tag[4:0];
+  end
 
   for (genvar slot = 0; slot < 32; slot++) begin : record_slot
-    logic        clear;
     logic [15:0] set;
-
-    assign clear = bc_start & (bc_tag[4:0] == 5'(slot));
 
     always_comb begin
       set = '0;
       for (int sram = 0; sram < 2; sram++) begin
         for (int word = 0; word < 4; word++) begin
-          if (record_set[sram] && record_address[sram] == {5'(slot), 2'(word)}) begin
-            set[4*word+2*sram +: 2] = record_halves[sram];
+          if (write_enable[sram] && write_address[sram] == {5'(slot), 2'(word)}) begin
+            set[4*word+2*sram] = write_mask[sram][0];
+            set[4*word+2*sram+1] = write_mask[sram][28];
           end
         end
       end
@@ -136,7 +145,7 @@ module fdi_bank #(
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         record[slot] <= '0;
-      end else if (clear) begin
+      end else if (clear && clear_slot == 5'(slot)) begin
         record[slot] <= set;
       end else begin
         record[slot] <= record[slot] | set;
@@ -169,7 +178,10 @@ module fdi_bank #(
   logic [7:0] newest_now;
   logic [7:0] candidate;
   logic       candidate_valid;
-  logic [7:0] age;
+  logic [7:0] age_done;
+  logic [7:0] age_held;
+  logic       present_done;
+  logic       present_held;
   logic       present;
   logic       lost;
   logic       credit;
@@ -184,9 +196,13 @@ module fdi_bank #(
   assign candidate = running ? frame : done_tag;
   assign candidate_valid = running | (stream_enable & done_valid);
 
-  // Present once (W - m) read as signed is at least the offset
-  assign age = newest_now - candidate;
-  assign present = ~age[7] & (age[6:0] >= 7'(offset_register));
+  // Present once (W - m) read as signed is at least the offset. Before the
+  // first frame W - m is zero.
+  assign age_done = done_tag - frame;
+  assign age_held = newest - frame;
+  assign present_done = ~age_done[7] & (age_done[6:0] >= 7'(offset_register));
+  assign present_held = ~age_held[7] & (age_held[6:0] >= 7'(offset_register));
+  assign present = running ? (done_valid ? present_done : present_held) : (offset_register == 5'd0);
 
   // Frame m + 32 reaching the router rewrites slot m
   assign lost = running & bc_start & (bc_tag == frame + 8'd32);
@@ -239,21 +255,18 @@ module fdi_bank #(
 
   // ISSUE REGISTER
   logic [7:0] read_tag;
-  logic       read_last;
-  logic [1:0] read_halves;
+  logic [2:0] read_word;
 
   always_ff @(posedge control_clock) begin
     read_address <= {candidate[4:0], issue_word[2:1]};
     read_tag <= candidate;
-    read_last <= issue_word == 3'd7;
-    read_halves <= record[candidate[4:0]][2*issue_word +: 2];
+    read_word <= issue_word;
   end
 
   // READ PIPELINE
   logic       macro_valid;
-  logic       macro_sram;
   logic [7:0] macro_tag;
-  logic       macro_last;
+  logic [2:0] macro_word;
   logic [1:0] macro_halves;
   logic       capture_valid;
   logic       capture_sram;
@@ -273,14 +286,21 @@ module fdi_bank #(
     end
   end
 
+  // Halves of the word being read, from the record of its slot
+  logic [1:0] slot_halves [32];
+
+  for (genvar slot = 0; slot < 32; slot++) begin : record_read
+    assign slot_halves[slot] = record[slot][2*macro_word +: 2];
+  end
+
+  assign macro_halves = slot_halves[macro_tag[4:0]];
+
   always_ff @(posedge clk) begin
-    macro_sram <= read_enable[1];
     macro_tag <= read_tag;
-    macro_last <= read_last;
-    macro_halves <= read_halves;
-    capture_sram <= macro_sram;
+    macro_word <= read_word;
+    capture_sram <= macro_word[0];
     capture_tag <= macro_tag;
-    capture_last <= macro_last;
+    capture_last <= macro_word == 3'd7;
     capture_halves <= macro_halves;
   end
 

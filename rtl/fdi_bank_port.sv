@@ -13,11 +13,6 @@ module fdi_bank_port #(
   input  logic [7:0]   bc_sub,
   input  logic [15:0]  bc_pos,
 
-  // Halves written at the next edge
-  output logic         record_set,
-  output logic [6:0]   record_address,
-  output logic [1:0]   record_halves,
-
   // Bank write register
   output logic         wen,
   output logic [6:0]   waddr,
@@ -90,11 +85,6 @@ module fdi_bank_port #(
     end
   end
 
-  // RECORD UPDATE
-  assign record_set = |request;
-  assign record_address = {slot, word};
-  assign record_halves = {|high_lanes, |low_lanes};
-
   // WRITE REGISTER
   logic [55:0] data_register;
   logic [1:0]  mask_register;
@@ -110,9 +100,9 @@ module fdi_bank_port #(
   end
 
   always_ff @(posedge clk) begin
-    waddr <= record_address;
+    waddr <= {slot, word};
     data_register <= {high_bin, low_bin};
-    mask_register <= record_halves;
+    mask_register <= {|high_lanes, |low_lanes};
   end
 
   // Bits [63:56] are never written

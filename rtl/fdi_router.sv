@@ -150,11 +150,11 @@ module fdi_router (
   logic       frame_keep;
   logic [7:0] frame_tag;
   logic       keep_register;
-  logic [7:0] tag_register;
   logic       broadcast;
 
   assign frame_keep = out_start ? out_keep : keep_register;
-  assign frame_tag = out_start ? out_tag : tag_register;
+  // bc_tag holds the frame's number between starts
+  assign frame_tag = out_start ? out_tag : bc_tag;
   assign broadcast = out_valid & frame_keep;
 
   always_ff @(posedge pipe_clock) begin
@@ -178,7 +178,6 @@ module fdi_router (
   end
 
   always_ff @(posedge pipe_clock) begin
-    tag_register <= frame_tag;
     bc_tag <= frame_tag;
     bc_data <= out_data;
     for (int lane = 0; lane < 4; lane++) begin
