@@ -195,13 +195,15 @@ module fdi_regs (
   assign rsp_rdata = {21'd0, response};
 
   // MAP ACCESS
+  // One index register serves the write and the read port.
   always_ff @(posedge gclk) begin
     if (perform && is_map) begin
       map_wr_index <= req_addr[5:0];
       map_wr_data <= {req_wdata[8], req_wdata[5:0]};
-      map_rd_index <= req_addr[5:0];
     end
   end
+
+  assign map_rd_index = map_wr_index;
 
   // CONFIGURATION
   always_ff @(posedge gclk) begin

@@ -9,7 +9,7 @@ SOURCES := $(RTL)/fdi_sync.sv $(RTL)/fdi_reset_sync.sv $(RTL)/fdi_clock_gate.sv 
 
 RUNS := directed:1 directed:2 cut_core:3 cut_apb:4 cut_both:5 random:6 random:7 random:8
 
-.PHONY: bench build faults clean
+.PHONY: bench build faults synth clean
 
 build: $(BUILD)/bench/Vfdi_apb_tb
 
@@ -55,6 +55,21 @@ faults:
 	  else echo "fault $$number MISSED: $$text"; fail=1; fi; \
 	done < faults.txt; \
 	exit $$fail
+
+LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+UNITS := fdi_apb fdi_cdc_bridge fdi_regs
+
+# The kit's Liberty files are unpacked under build/ for yosys.
+synth:
+	mkdir -p $(BUILD)/lib $(BUILD)/synth
+	for library in $(LIBRARY)/asap7sc7p5t_*_LVT_SS_*.lib.gz; do \
+	  gunzip -c $$library > $(BUILD)/lib/$$(basename $$library .gz); done
+	cp $(LIBRARY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(BUILD)/lib/
+	for unit in $(UNITS); do \
+	  APB_BUILD=$(BUILD) UNIT=$$unit yosys -c synth.tcl > $(BUILD)/synth/$$unit.log 2>&1 || \
+	    { tail -20 $(BUILD)/synth/$$unit.log; exit 1; }; \
+	  echo "$$unit: $$(grep -m1 -E 'cells$$' $(BUILD)/synth/$$unit.cells.txt | awk '{print $$1 " cells, " $$2 " um2"}'), $$(grep -E '(DFF|ICG)' $(BUILD)/synth/$$unit.cells.txt | awk '/DFF/ {f += $$1} /ICG/ {g += $$1} END {print f + 0 " flops, " g + 0 " clock gates"}')"; \
+	done
 
 clean:
 	rm -rf $(BUILD)/bench

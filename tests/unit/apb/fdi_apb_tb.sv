@@ -871,6 +871,9 @@ module fdi_apb_tb;
   // RESET SWEEP
   // Each reset, at its minimum length of 40 ns, is applied at every
   // nanosecond (every clk cycle) of a transfer from its setup edge.
+  // Outcome of the cut transfer: n normal, e pslverr, c cut by the APB reset
+  string outcome;
+
   task automatic cut_one(input int kind, input int access, input realtime delay, input int value_step);
     logic [11:0] address;
     logic write;
@@ -928,6 +931,7 @@ module fdi_apb_tb;
         join
       end
     join
+    outcome = last_cut ? "c" : (last_err ? "e" : "n");
     wait_ready();
 
     if (write) begin
@@ -953,16 +957,24 @@ module fdi_apb_tb;
   task automatic test_cut(input int kind);
     int step;
     string names [3];
+    string access_names [4];
     names[0] = "core";
     names[1] = "apb";
     names[2] = "both";
+    access_names[0] = "an OFFSET1 write";
+    access_names[1] = "a STATUS read  ";
+    access_names[2] = "a MAP write    ";
+    access_names[3] = "a MAP read     ";
     step = 0;
     for (int access = 0; access < 4; access++) begin
-      $display("cut: %s reset in every clk cycle of access %0d", names[kind], access);
+      string outcomes;
+      outcomes = "";
       for (int d = 0; d < 70; d++) begin
         cut_one(kind, access, realtime'(d) + 0.001 * $urandom_range(999, 0), step);
+        outcomes = {outcomes, outcome};
         step++;
       end
+      $display("cut: %s reset from 0 to 69 ns after the setup edge of %s: %s", names[kind], access_names[access], outcomes);
     end
     $display("cut: %0d scenarios, %0d accesses taken by the core, %0d map writes applied", step, perform_count, map_applied);
   endtask
