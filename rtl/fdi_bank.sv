@@ -34,11 +34,11 @@ module fdi_bank #(
   localparam int CREDITS = 5;
 
   // WRITE PORTS
-  logic       write_enable [2];
-  logic [6:0] write_address [2];
+  logic        write_enable [2];
+  logic [6:0]  write_address [2];
   logic [63:0] write_data [2];
   logic [63:0] write_mask [2];
-  logic [1:0] port_conflict;
+  logic [1:0]  port_conflict;
 
   for (genvar sram = 0; sram < 2; sram++) begin : write_port
     fdi_bank_port #(
@@ -316,7 +316,9 @@ module fdi_bank #(
 
   // OUTPUT BUFFER
   // Credits count the words issued and not yet taken, so the four entries
-  // behind the port register never overflow.
+  // behind the port register never overflow. Every arriving word is written
+  // to the free entry, which keeps sub_ready off the entry enables, and only
+  // a word that does not go straight to the port register keeps it.
   logic [64:0] store [4];
   logic [1:0]  store_read;
   logic [1:0]  store_write;
@@ -363,7 +365,7 @@ module fdi_bank #(
     end else if (bypass) begin
       {sub_last, sub_tag, sub_data} <= arriving;
     end
-    if (push) begin
+    if (capture_valid) begin
       store[store_write] <= arriving;
     end
   end
