@@ -42,23 +42,23 @@ module fdi_fft (
     logic [11:0] stage4_i;
     logic [11:0] stage4_q;
     logic        stage1_start;
-    logic        stage2_next;
+    logic        stage2_soon;
     logic        rotated_start;
     logic        stage3_start;
-    logic        stage4_next;
+    logic        stage4_soon;
 
     fdi_fft_sdf_stage #(
       .DELAY    (8),
       .SELECT   (3),
       .IN_WIDTH (8),
-      .ROTATE   (1'b0)
+      .ROTATE   (1'b1)
     ) u_stage1 (
       .clk        (clk),
       .core_rst_n (core_rst_n),
       .in_start   (in_start),
       .in_i       (in_data[16*l +: 8]),
       .in_q       (in_data[16*l+8 +: 8]),
-      .start_next (),
+      .start_soon (),
       .out_start  (stage1_start),
       .busy       (unit_busy[l][0]),
       .out_i      (stage1_i),
@@ -69,14 +69,14 @@ module fdi_fft (
       .DELAY    (4),
       .SELECT   (2),
       .IN_WIDTH (9),
-      .ROTATE   (1'b1)
+      .ROTATE   (1'b0)
     ) u_stage2 (
       .clk        (clk),
       .core_rst_n (core_rst_n),
       .in_start   (stage1_start),
       .in_i       (stage1_i),
       .in_q       (stage1_q),
-      .start_next (stage2_next),
+      .start_soon (stage2_soon),
       .out_start  (stage2_start[l]),
       .busy       (unit_busy[l][1]),
       .out_i      (stage2_i),
@@ -92,7 +92,7 @@ module fdi_fft (
     ) u_lane_rotator (
       .clk        (clk),
       .core_rst_n (core_rst_n),
-      .start_next (stage2_next),
+      .start_soon (stage2_soon),
       .in_i       (stage2_i),
       .in_q       (stage2_q),
       .out_start  (rotated_start),
@@ -106,14 +106,14 @@ module fdi_fft (
       .DELAY    (2),
       .SELECT   (1),
       .IN_WIDTH (10),
-      .ROTATE   (1'b0)
+      .ROTATE   (1'b1)
     ) u_stage3 (
       .clk        (clk),
       .core_rst_n (core_rst_n),
       .in_start   (rotated_start),
       .in_i       (rotated_i),
       .in_q       (rotated_q),
-      .start_next (),
+      .start_soon (),
       .out_start  (stage3_start),
       .busy       (unit_busy[l][3]),
       .out_i      (stage3_i),
@@ -124,14 +124,14 @@ module fdi_fft (
       .DELAY    (1),
       .SELECT   (0),
       .IN_WIDTH (11),
-      .ROTATE   (1'b1)
+      .ROTATE   (1'b0)
     ) u_stage4 (
       .clk        (clk),
       .core_rst_n (core_rst_n),
       .in_start   (stage3_start),
       .in_i       (stage3_i),
       .in_q       (stage3_q),
-      .start_next (stage4_next),
+      .start_soon (stage4_soon),
       .out_start  (),
       .busy       (unit_busy[l][4]),
       .out_i      (stage4_i),
@@ -147,7 +147,7 @@ module fdi_fft (
     ) u_w64_rotator (
       .clk        (clk),
       .core_rst_n (core_rst_n),
-      .start_next (stage4_next),
+      .start_soon (stage4_soon),
       .in_i       (stage4_i),
       .in_q       (stage4_q),
       .out_start  (w64_start[l]),

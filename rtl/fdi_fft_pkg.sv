@@ -52,4 +52,53 @@ package fdi_fft_pkg;
     return {t[0], t[1], t[2], t[3]};
   endfunction
 
+  // Exponent of W64 at each position of a frame: kind 0 is the lane rotator W16^(n3 (a + 2b)),
+  // kind 1 the W64 rotator W64^(lane k1) of lane lane.
+  function automatic int twiddle_exponent(input int kind, input int lane, input int position);
+    int n3;
+    int a;
+    int b;
+    if (kind == 0) begin
+      n3 = position % 4;
+      b = (position / 4) % 2;
+      a = position / 8;
+      return 4 * n3 * (a + 2 * b);
+    end
+    return lane * int'(bitrev4(4'(position)));
+  endfunction
+
+  // Radix-4 Booth digits of a twiddle, {negative, two, one} for digits 0 to 5
+  function automatic logic [5:0][2:0] booth_digits(input logic [11:0] t);
+    logic [12:0]     extended;
+    logic [2:0]      bits;
+    logic [5:0][2:0] digits;
+    extended = {t, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      bits = extended[2*digit +: 3];
+      digits[digit][0] = bits[1] ^ bits[0];
+      digits[digit][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      digits[digit][2] = bits[2];
+    end
+    return digits;
+  endfunction
+
+  // Booth digits of the cosine (component 0) or sine (component 1) of a table at a position
+  function automatic logic [17:0] table_digits(input int kind, input int lane, input int component, input int position);
+    int m;
+    m = twiddle_exponent(kind, lane, position);
+    return booth_digits(12'((component == 0) ? cosine64(m) : sine64(m)));
+  endfunction
+
+  // Digit bits of a table that differ between positions
+  function automatic logic [17:0] varying_digits(input int kind, input int lane, input int component);
+    logic [17:0] first;
+    logic [17:0] varying;
+    first = table_digits(kind, lane, component, 0);
+    varying = '0;
+    for (int position = 1; position < 16; position++) begin
+      varying = varying | (table_digits(kind, lane, component, position) ^ first);
+    end
+    return varying;
+  endfunction
+
 endpackage

@@ -8,7 +8,7 @@ module fdi_fft_rotator #(
 ) (
   input  logic                clk,
   input  logic                core_rst_n,
-  input  logic                start_next,   // in_start of the next cycle
+  input  logic                start_soon,   // the first element arrives two cycles later
   input  logic [IN_WIDTH-1:0] in_i,
   input  logic [IN_WIDTH-1:0] in_q,
   output logic                out_start,
@@ -18,6 +18,8 @@ module fdi_fft_rotator #(
   output logic [IN_WIDTH-1:0] out_q
 );
 
+  import fdi_fft_pkg::*;
+
   localparam int PRODUCT = IN_WIDTH + 11;      // holds a x c + b x s and the rounding
   localparam int ROUNDED = PRODUCT - 10;
   localparam int HIGH = PRODUCT - SPLIT;
@@ -26,41 +28,38 @@ module fdi_fft_rotator #(
   localparam logic [IN_WIDTH-1:0] MINIMUM = {1'b1, {(IN_WIDTH-1){1'b0}}};
 
   // PARTIAL PRODUCTS
-  // Radix-4 Booth rows of x t. The sign of each row is extended by inverting its top bit and
-  // adding a constant, and the +1 of a negative row goes into a free bit of the next row.
+  // Booth row of x times one digit. The sign of each row is extended by inverting its top bit
+  // and adding a constant, and the +1 of a negative digit goes into a free bit of the next row.
   function automatic logic [PRODUCT-1:0] booth_row(
     input logic [IN_WIDTH-1:0] x,
-    input logic [11:0]         t,
-    input int                  digit,
-    input logic                invert   // rows of -t
+    input logic [2:0]          select,
+    input logic                lower_negative,
+    input int                  digit
   );
-    logic [12:0]         extended;
-    logic [2:0]          bits;
-    logic                one;
-    logic                two;
-    logic                negative;
     logic [IN_WIDTH:0]   magnitude;
     logic [IN_WIDTH:0]   flipped;
     logic [PRODUCT-1:0]  row;
-    extended = {t, 1'b0};
-    bits = extended[2*digit +: 3];
-    one = bits[1] ^ bits[0];
-    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    negative = bits[2] ^ invert;
-    if (one) begin
-      magnitude = {x[IN_WIDTH-1], x};
-    end else if (two) begin
-      magnitude = {x, 1'b0};
-    end else begin
-      magnitude = '0;
-    end
-    flipped = magnitude ^ {(IN_WIDTH+1){negative}};
+    magnitude = ({(IN_WIDTH+1){select[0]}} & {x[IN_WIDTH-1], x}) | ({(IN_WIDTH+1){select[1]}} & {x, 1'b0});
+    flipped = magnitude ^ {(IN_WIDTH+1){select[2]}};
     row = '0;
     row[2*digit +: IN_WIDTH+1] = {~flipped[IN_WIDTH], flipped[IN_WIDTH-1:0]};
     if (digit > 0) begin
-      row[2*digit-2] = bits[0] ^ invert;
+      row[2*digit-2] = lower_negative;
     end
     return row;
+  endfunction
+
+  // Six rows of x t from the digits of t
+  function automatic logic [5:0][PRODUCT-1:0] product_rows(
+    input logic [IN_WIDTH-1:0] x,
+    input logic [5:0][2:0]     digits
+  );
+    logic [5:0][PRODUCT-1:0] rows;
+    rows[0] = booth_row(x, digits[0], 1'b0, 0);
+    for (int digit = 1; digit < 6; digit++) begin
+      rows[digit] = booth_row(x, digits[digit], digits[digit-1][2], digit);
+    end
+    return rows;
   endfunction
 
   // Sign constants of the twelve rows and the rounding half
@@ -134,29 +133,29 @@ module fdi_fft_rotator #(
   endfunction
 
   // CONTROL
-  // phase is the position of the element at the input and addresses the twiddle of the next one.
+  // phase is the position of the element that arrives in the next cycle. Each set of twiddle
+  // registers has its own copy of it as the ROM address.
   (* keep *) logic [3:0] phase;
-  (* keep *) logic       active;
+  (* keep *) logic       arriving;   // phase is a position of a frame
+  (* keep *) logic       active;     // the input holds an element of a frame
 
-  logic [3:0] address;
   logic [STEPS-2:0] valid;   // an element of a frame in the registers after steps 1 to STEPS - 1
 
-  assign address = start_next ? 4'd0 : phase + 4'd1;
   assign busy = active;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      arriving <= 1'b0;
       active <= 1'b0;
-    end else if (start_next) begin
-      active <= 1'b1;
-    end else if (phase == 4'd15) begin
-      active <= 1'b0;
+    end else begin
+      arriving <= start_soon | (arriving & (phase != 4'd15));
+      active <= arriving;
     end
   end
 
   always_ff @(posedge clk) begin
-    phase <= address;
-    out_start <= active & (phase == 4'(STEPS - 1));
+    phase <= start_soon ? 4'd0 : phase + 4'd1;
+    out_start <= arriving & (phase == 4'(STEPS));
     valid <= {valid[STEPS-3:0], active};
   end
 
@@ -179,24 +178,77 @@ module fdi_fft_rotator #(
     assign saturation = 1'b0;
   end else begin : g_rotate
     // TWIDDLE
-    (* keep *) logic [11:0] twiddle_cosine;
-    (* keep *) logic [11:0] twiddle_sine;
+    // Each product has its own digit registers, so that a select drives one row, and each half
+    // of the cosine and sine digits has its own ROM address. Digit bits that never change are
+    // constants.
+    localparam logic [17:0] COSINE_VARIES = varying_digits(KIND, LANE, 0);
+    localparam logic [17:0] SINE_VARIES = varying_digits(KIND, LANE, 1);
+    localparam logic [17:0] COSINE_FIXED = table_digits(KIND, LANE, 0, 0);
+    localparam logic [17:0] SINE_FIXED = table_digits(KIND, LANE, 1, 0);
+    localparam logic [17:0] NEGATIVE = {6{3'b100}};   // -s has the digits of s with their signs flipped
 
-    logic [11:0] cosine_next;
-    logic [11:0] sine_next;
+    (* keep *) logic [3:0] twiddle_address [4];      // cosine digits 0 to 2, 3 to 5, sine 0 to 2, 3 to 5
 
-    fdi_fft_twiddle #(
-      .KIND (KIND),
-      .LANE (LANE)
-    ) u_twiddle (
-      .position (address),
-      .cosine   (cosine_next),
-      .sine     (sine_next)
-    );
+    logic [3:0][17:0] rom_digits;
+    logic [17:0]      cosine_digits;
+    logic [17:0]      sine_digits;
+    logic [17:0]      real_cosine;   // digits of c for a c
+    logic [17:0]      real_sine;     // s for b s
+    logic [17:0]      imag_cosine;   // c for b c
+    logic [17:0]      imag_sine;     // -s for a (-s)
 
     always_ff @(posedge clk) begin
-      twiddle_cosine <= cosine_next;
-      twiddle_sine <= sine_next;
+      for (int k = 0; k < 4; k++) begin
+        twiddle_address[k] <= start_soon ? 4'd0 : twiddle_address[k] + 4'd1;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_table
+      fdi_fft_twiddle #(
+        .KIND      (KIND),
+        .LANE      (LANE),
+        .COMPONENT (k / 2)
+      ) u_twiddle (
+        .position (twiddle_address[k]),
+        .digits   (rom_digits[k])
+      );
+    end
+
+    assign cosine_digits = {rom_digits[1][17:9], rom_digits[0][8:0]};
+    assign sine_digits = {rom_digits[3][17:9], rom_digits[2][8:0]};
+
+    for (genvar b = 0; b < 18; b++) begin : g_digit
+      if (COSINE_VARIES[b]) begin : g_cosine
+        (* keep *) logic twiddle_real;
+        (* keep *) logic twiddle_imag;
+
+        always_ff @(posedge clk) begin
+          twiddle_real <= cosine_digits[b];
+          twiddle_imag <= cosine_digits[b];
+        end
+
+        assign real_cosine[b] = twiddle_real;
+        assign imag_cosine[b] = twiddle_imag;
+      end else begin : g_cosine
+        assign real_cosine[b] = COSINE_FIXED[b];
+        assign imag_cosine[b] = COSINE_FIXED[b];
+      end
+
+      if (SINE_VARIES[b]) begin : g_sine
+        (* keep *) logic twiddle_real;
+        (* keep *) logic twiddle_imag;
+
+        always_ff @(posedge clk) begin
+          twiddle_real <= sine_digits[b];
+          twiddle_imag <= sine_digits[b] ^ NEGATIVE[b];
+        end
+
+        assign real_sine[b] = twiddle_real;
+        assign imag_sine[b] = twiddle_imag;
+      end else begin : g_sine
+        assign real_sine[b] = SINE_FIXED[b];
+        assign imag_sine[b] = SINE_FIXED[b] ^ NEGATIVE[b];
+      end
     end
 
     // STEP 1: PRODUCTS TO CARRY-SAVE
@@ -208,16 +260,12 @@ module fdi_fft_rotator #(
     logic [PRODUCT-1:0]       imag_sum;
     logic [PRODUCT-1:0]       imag_carry;
 
-    always_comb begin
-      for (int digit = 0; digit < 6; digit++) begin
-        real_rows[digit] = booth_row(in_i, twiddle_cosine, digit, 1'b0);
-        real_rows[6+digit] = booth_row(in_q, twiddle_sine, digit, 1'b0);
-        imag_rows[digit] = booth_row(in_q, twiddle_cosine, digit, 1'b0);
-        imag_rows[6+digit] = booth_row(in_i, twiddle_sine, digit, 1'b1);
-      end
-      real_rows[12] = last_row(twiddle_cosine[11], twiddle_sine[11]);
-      imag_rows[12] = last_row(twiddle_cosine[11], ~twiddle_sine[11]);
-    end
+    assign real_rows[5:0] = product_rows(in_i, real_cosine);
+    assign real_rows[11:6] = product_rows(in_q, real_sine);
+    assign real_rows[12] = last_row(real_cosine[17], real_sine[17]);
+    assign imag_rows[5:0] = product_rows(in_q, imag_cosine);
+    assign imag_rows[11:6] = product_rows(in_i, imag_sine);
+    assign imag_rows[12] = last_row(imag_cosine[17], imag_sine[17]);
 
     always_ff @(posedge clk) begin
       {real_carry, real_sum} <= reduce(real_rows);

@@ -1,16 +1,16 @@
-// Radix-2 single-delay feedback stage of one FFT lane, with the -j of the radix-2 squared form.
+// Radix-2 single-delay feedback stage of one FFT lane.
 module fdi_fft_sdf_stage #(
   parameter int DELAY = 8,
   parameter int SELECT = 3,       // position bit that selects the butterfly
   parameter int IN_WIDTH = 8,
-  parameter bit ROTATE = 1'b0     // -j on the inputs whose positions have bits SELECT and SELECT + 1 set
+  parameter bit ROTATE = 1'b0     // -j on the differences of positions with bit SELECT - 1 set
 ) (
   input  logic                clk,
   input  logic                core_rst_n,
   input  logic                in_start,
   input  logic [IN_WIDTH-1:0] in_i,
   input  logic [IN_WIDTH-1:0] in_q,
-  output logic                start_next,   // out_start of the next cycle
+  output logic                start_soon,   // out_start two cycles later
   output logic                out_start,
   output logic                busy,
   output logic [IN_WIDTH:0]   out_i,
@@ -18,26 +18,30 @@ module fdi_fft_sdf_stage #(
 );
 
   localparam int WIDTH = IN_WIDTH + 1;
+  localparam int SLICE = 5;                              // mux bits per select register
+  localparam int COPIES = (WIDTH + SLICE - 1) / SLICE;
 
   // CONTROL
-  // Each lane and stage keeps its own copy of the phase and of every select, so that no select
-  // register drives more than the 2 x WIDTH muxes of one component.
-  (* keep *) logic [3:0] phase;     // position of the input element
+  // Each lane and stage keeps its own phase. The muxes are AND-OR with one-hot selects, and each
+  // select has its own register for every five bits of a mux, which leaves room below 32 sinks
+  // for the logic that synthesis duplicates for speed.
+  (* keep *) logic [3:0] phase;   // position of the input element
   (* keep *) logic       active;
-  (* keep *) logic       phase_add_i;
-  (* keep *) logic       phase_add_q;
 
   logic       window;
   logic [3:0] position;
   logic [3:0] position_next;
   logic       active_next;
   logic       add_next;
+  logic       turn_next;
+  logic       start_next;
 
   assign window = in_start | active;
   assign position = in_start ? 4'd0 : phase;
   assign position_next = position + 4'd1;
   assign active_next = window & (position != 4'd15);
   assign add_next = active_next & position_next[SELECT];
+  assign start_soon = window & (position == 4'(DELAY - 1));
   assign start_next = window & (position == 4'(DELAY));
   assign busy = active;
 
@@ -51,58 +55,103 @@ module fdi_fft_sdf_stage #(
 
   always_ff @(posedge clk) begin
     phase <= position_next;
-    phase_add_i <= add_next;
-    phase_add_q <= add_next;
     out_start <= start_next;
   end
 
-  // OPERANDS
-  logic [WIDTH-1:0] head_i;
-  logic [WIDTH-1:0] head_q;
-  logic [WIDTH-1:0] sum_i;
-  logic [WIDTH-1:0] sum_q;
-  logic [WIDTH-1:0] difference_i;
-  logic [WIDTH-1:0] difference_q;
+  // SELECTS
+  logic [COPIES-1:0] take_head_i;         // line head to the output
+  logic [COPIES-1:0] take_head_q;
+  logic [COPIES-1:0] take_sum_i;          // butterfly sum to the output
+  logic [COPIES-1:0] take_sum_q;
+  logic [COPIES-1:0] take_input_i;        // input into the line
+  logic [COPIES-1:0] take_input_q;
+  logic [COPIES-1:0] take_difference_i;   // butterfly difference into the line
+  logic [COPIES-1:0] take_difference_q;
+  logic [COPIES-1:0] take_turned_i;       // -j times the difference into the line
+  logic [COPIES-1:0] take_turned_q;
 
-  if (ROTATE) begin : g_rotate
-    // -j x = (x_q, -x_i): I takes x_q, and Q takes x_i with the two adders swapped
-    (* keep *) logic phase_swap_i;
-    (* keep *) logic phase_swap_q;
-    (* keep *) logic phase_negate_q;
+  function automatic logic [WIDTH-1:0] spread(input logic [COPIES-1:0] select);
+    logic [WIDTH-1:0] mask;
+    for (int b = 0; b < WIDTH; b++) begin
+      mask[b] = select[b / SLICE];
+    end
+    return mask;
+  endfunction
 
-    logic             rotate_next;
-    logic [WIDTH-1:0] operand_i;
-    logic [WIDTH-1:0] operand_q;
-    logic [WIDTH:0]   plus_q;
-    logic [WIDTH:0]   minus_q;
-
-    assign rotate_next = add_next & position_next[SELECT+1];
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    (* keep *) logic phase_head_i;
+    (* keep *) logic phase_head_q;
+    (* keep *) logic phase_sum_i;
+    (* keep *) logic phase_sum_q;
+    (* keep *) logic phase_input_i;
+    (* keep *) logic phase_input_q;
+    (* keep *) logic phase_difference_i;
+    (* keep *) logic phase_difference_q;
 
     always_ff @(posedge clk) begin
-      phase_swap_i <= rotate_next;
-      phase_swap_q <= rotate_next;
-      phase_negate_q <= rotate_next;
+      phase_head_i <= ~add_next;
+      phase_head_q <= ~add_next;
+      phase_sum_i <= add_next;
+      phase_sum_q <= add_next;
+      phase_input_i <= ~add_next;
+      phase_input_q <= ~add_next;
+      phase_difference_i <= add_next & ~turn_next;
+      phase_difference_q <= add_next & ~turn_next;
     end
 
-    assign operand_i = phase_swap_i ? {in_q[IN_WIDTH-1], in_q} : {in_i[IN_WIDTH-1], in_i};
-    assign operand_q = phase_swap_q ? {in_i[IN_WIDTH-1], in_i} : {in_q[IN_WIDTH-1], in_q};
-
-    // The low bit carries the +1 of the negation into the sum.
-    assign plus_q = {head_q, 1'b1} + {operand_q ^ {WIDTH{phase_negate_q}}, phase_negate_q};
-    assign minus_q = {head_q, 1'b1} + {operand_q ^ {WIDTH{~phase_negate_q}}, ~phase_negate_q};
-
-    assign sum_i = head_i + operand_i;
-    assign difference_i = head_i - operand_i;
-    assign sum_q = plus_q[WIDTH:1];
-    assign difference_q = minus_q[WIDTH:1];
-  end else begin : g_plain
-    assign sum_i = head_i + {in_i[IN_WIDTH-1], in_i};
-    assign difference_i = head_i - {in_i[IN_WIDTH-1], in_i};
-    assign sum_q = head_q + {in_q[IN_WIDTH-1], in_q};
-    assign difference_q = head_q - {in_q[IN_WIDTH-1], in_q};
+    assign take_head_i[k] = phase_head_i;
+    assign take_head_q[k] = phase_head_q;
+    assign take_sum_i[k] = phase_sum_i;
+    assign take_sum_q[k] = phase_sum_q;
+    assign take_input_i[k] = phase_input_i;
+    assign take_input_q[k] = phase_input_q;
+    assign take_difference_i[k] = phase_difference_i;
+    assign take_difference_q[k] = phase_difference_q;
   end
 
-  // DELAY LINE AND BUTTERFLY
+  // BUTTERFLY
+  logic [WIDTH-1:0] head_i;
+  logic [WIDTH-1:0] head_q;
+  logic [WIDTH-1:0] x_i;
+  logic [WIDTH-1:0] x_q;
+  logic [WIDTH-1:0] difference_i;
+  logic [WIDTH-1:0] difference_q;
+  logic [WIDTH-1:0] turned_i;
+  logic [WIDTH-1:0] turned_q;
+
+  assign x_i = {in_i[IN_WIDTH-1], in_i};
+  assign x_q = {in_q[IN_WIDTH-1], in_q};
+  assign difference_i = head_i - x_i;
+  assign difference_q = head_q - x_q;
+
+  if (ROTATE) begin : g_rotate
+    assign turn_next = add_next & position_next[SELECT-1];
+
+    for (genvar k = 0; k < COPIES; k++) begin : g_copy
+      (* keep *) logic phase_turned_i;
+      (* keep *) logic phase_turned_q;
+
+      always_ff @(posedge clk) begin
+        phase_turned_i <= turn_next;
+        phase_turned_q <= turn_next;
+      end
+
+      assign take_turned_i[k] = phase_turned_i;
+      assign take_turned_q[k] = phase_turned_q;
+    end
+
+    // -j (head - x) = (head_q - x_q, x_i - head_i)
+    assign turned_i = difference_q;
+    assign turned_q = x_i - head_i;
+  end else begin : g_plain
+    assign turn_next = 1'b0;
+    assign take_turned_i = '0;
+    assign take_turned_q = '0;
+    assign turned_i = '0;
+    assign turned_q = '0;
+  end
+
+  // DELAY LINE
   // The first half of a frame fills the line and sends out the differences of the frame before.
   // The second half adds to the head and feeds the differences back.
   logic [WIDTH-1:0] line_i [DELAY];
@@ -112,14 +161,14 @@ module fdi_fft_sdf_stage #(
   assign head_q = line_q[DELAY-1];
 
   always_ff @(posedge clk) begin
-    line_i[0] <= phase_add_i ? difference_i : {in_i[IN_WIDTH-1], in_i};
-    line_q[0] <= phase_add_q ? difference_q : {in_q[IN_WIDTH-1], in_q};
+    line_i[0] <= (spread(take_input_i) & x_i) | (spread(take_difference_i) & difference_i) | (spread(take_turned_i) & turned_i);
+    line_q[0] <= (spread(take_input_q) & x_q) | (spread(take_difference_q) & difference_q) | (spread(take_turned_q) & turned_q);
     for (int k = 1; k < DELAY; k++) begin
       line_i[k] <= line_i[k-1];
       line_q[k] <= line_q[k-1];
     end
-    out_i <= phase_add_i ? sum_i : head_i;
-    out_q <= phase_add_q ? sum_q : head_q;
+    out_i <= (spread(take_head_i) & head_i) | (spread(take_sum_i) & (head_i + x_i));
+    out_q <= (spread(take_head_q) & head_q) | (spread(take_sum_q) & (head_q + x_q));
   end
 
 endmodule

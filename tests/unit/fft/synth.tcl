@@ -33,7 +33,16 @@ yosys synth -top fdi_fft -flatten -extra-map $::env(FLOW_HOME)/platforms/common/
 yosys rename -wire
 yosys dfflibmap {*}$liberty_args {*}$dont_use
 yosys opt
-yosys abc -D 1000 {*}$liberty_args {*}$dont_use
+if {[info exists ::env(ABC_SPEED)]} {
+  # The stock flow's delay script, with its driver and load
+  set constraints [open $out/abc.constr w]
+  puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+  puts $constraints "set_load 3.898"
+  close $constraints
+  yosys abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D 1000 -constr $out/abc.constr {*}$liberty_args {*}$dont_use
+} else {
+  yosys abc -D 1000 {*}$liberty_args {*}$dont_use
+}
 yosys opt_clean -purge
 yosys tee -o $out/cells.txt stat {*}$liberty_args
 yosys write_verilog -noattr $out/fdi_fft.v
