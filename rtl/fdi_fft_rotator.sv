@@ -160,19 +160,21 @@ module fdi_fft_rotator #(
   end
 
   if (KIND == 1 && LANE == 0) begin : g_delay
-    // W64^0 is exact, so lane 0 only matches the latency of the other lanes.
+    // W64^0 is exact, so lane 0 only matches the latency of the other lanes. Each register holds
+    // the inverse of the one before, as in the delay lines of the stages, and an even number of
+    // them restores the value.
     logic [IN_WIDTH-1:0] delay_i [STEPS-1];
     logic [IN_WIDTH-1:0] delay_q [STEPS-1];
 
     always_ff @(posedge clk) begin
-      delay_i[0] <= in_i;
-      delay_q[0] <= in_q;
+      delay_i[0] <= ~in_i;
+      delay_q[0] <= ~in_q;
       for (int k = 1; k < STEPS - 1; k++) begin
-        delay_i[k] <= delay_i[k-1];
-        delay_q[k] <= delay_q[k-1];
+        delay_i[k] <= ~delay_i[k-1];
+        delay_q[k] <= ~delay_q[k-1];
       end
-      out_i <= delay_i[STEPS-2];
-      out_q <= delay_q[STEPS-2];
+      out_i <= delay_i[STEPS-2] ^ {IN_WIDTH{STEPS % 2 == 0}};
+      out_q <= delay_q[STEPS-2] ^ {IN_WIDTH{STEPS % 2 == 0}};
     end
 
     assign saturation = 1'b0;

@@ -153,19 +153,23 @@ module fdi_fft_sdf_stage #(
 
   // DELAY LINE
   // The first half of a frame fills the line and sends out the differences of the frame before.
-  // The second half adds to the head and feeds the differences back.
+  // The second half adds to the head and feeds the differences back. Every entry holds the
+  // inverse of the entry before it, because the flops have only an inverted output, and so the
+  // shift needs no inverters.
+  localparam bit HEAD_INVERTED = (DELAY % 2) == 0;
+
   logic [WIDTH-1:0] line_i [DELAY];
   logic [WIDTH-1:0] line_q [DELAY];
 
-  assign head_i = line_i[DELAY-1];
-  assign head_q = line_q[DELAY-1];
+  assign head_i = line_i[DELAY-1] ^ {WIDTH{HEAD_INVERTED}};
+  assign head_q = line_q[DELAY-1] ^ {WIDTH{HEAD_INVERTED}};
 
   always_ff @(posedge clk) begin
     line_i[0] <= (spread(take_input_i) & x_i) | (spread(take_difference_i) & difference_i) | (spread(take_turned_i) & turned_i);
     line_q[0] <= (spread(take_input_q) & x_q) | (spread(take_difference_q) & difference_q) | (spread(take_turned_q) & turned_q);
     for (int k = 1; k < DELAY; k++) begin
-      line_i[k] <= line_i[k-1];
-      line_q[k] <= line_q[k-1];
+      line_i[k] <= ~line_i[k-1];
+      line_q[k] <= ~line_q[k-1];
     end
     out_i <= (spread(take_head_i) & head_i) | (spread(take_sum_i) & (head_i + x_i));
     out_q <= (spread(take_head_q) & head_q) | (spread(take_sum_q) & (head_q + x_q));
