@@ -68,16 +68,14 @@ package fdi_fft_pkg;
   endfunction
 
   // Radix-4 Booth digits of a twiddle, {negative, two, one} for digits 0 to 5
-  function automatic logic [5:0][2:0] booth_digits(input logic [11:0] t);
-    logic [12:0]     extended;
-    logic [2:0]      bits;
-    logic [5:0][2:0] digits;
+  function automatic logic [17:0] booth_digits(input logic [11:0] t);
+    logic [12:0] extended;
+    logic [2:0]  bits;
+    logic [17:0] digits;
     extended = {t, 1'b0};
     for (int digit = 0; digit < 6; digit++) begin
       bits = extended[2*digit +: 3];
-      digits[digit][0] = bits[1] ^ bits[0];
-      digits[digit][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      digits[digit][2] = bits[2];
+      digits[3*digit +: 3] = {bits[2], (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]), bits[1] ^ bits[0]};
     end
     return digits;
   endfunction

@@ -50,14 +50,14 @@ module fdi_fft_rotator #(
   endfunction
 
   // Six rows of x t from the digits of t
-  function automatic logic [5:0][PRODUCT-1:0] product_rows(
+  function automatic logic [6*PRODUCT-1:0] product_rows(
     input logic [IN_WIDTH-1:0] x,
-    input logic [5:0][2:0]     digits
+    input logic [17:0]         digits
   );
-    logic [5:0][PRODUCT-1:0] rows;
-    rows[0] = booth_row(x, digits[0], 1'b0, 0);
+    logic [6*PRODUCT-1:0] rows;
+    rows[0 +: PRODUCT] = booth_row(x, digits[0 +: 3], 1'b0, 0);
     for (int digit = 1; digit < 6; digit++) begin
-      rows[digit] = booth_row(x, digits[digit], digits[digit-1][2], digit);
+      rows[PRODUCT*digit +: PRODUCT] = booth_row(x, digits[3*digit +: 3], digits[3*digit-1], digit);
     end
     return rows;
   endfunction
@@ -92,33 +92,24 @@ module fdi_fft_rotator #(
   endfunction
 
   // Thirteen rows to two in five levels of carry-save adders
-  function automatic logic [2*PRODUCT-1:0] reduce(input logic [12:0][PRODUCT-1:0] rows);
-    logic [8:0][PRODUCT-1:0] first;
-    logic [5:0][PRODUCT-1:0] second;
-    logic [3:0][PRODUCT-1:0] third;
-    logic [2:0][PRODUCT-1:0] fourth;
-    logic [2*PRODUCT-1:0]    pair;
+  function automatic logic [2*PRODUCT-1:0] reduce(input logic [13*PRODUCT-1:0] rows);
+    logic [9*PRODUCT-1:0] first;
+    logic [6*PRODUCT-1:0] second;
+    logic [4*PRODUCT-1:0] third;
+    logic [3*PRODUCT-1:0] fourth;
     for (int k = 0; k < 4; k++) begin
-      pair = compress(rows[3*k], rows[3*k+1], rows[3*k+2]);
-      first[2*k] = pair[PRODUCT-1:0];
-      first[2*k+1] = pair[2*PRODUCT-1:PRODUCT];
+      first[2*PRODUCT*k +: 2*PRODUCT] = compress(rows[3*PRODUCT*k +: PRODUCT], rows[(3*k+1)*PRODUCT +: PRODUCT], rows[(3*k+2)*PRODUCT +: PRODUCT]);
     end
-    first[8] = rows[12];
+    first[8*PRODUCT +: PRODUCT] = rows[12*PRODUCT +: PRODUCT];
     for (int k = 0; k < 3; k++) begin
-      pair = compress(first[3*k], first[3*k+1], first[3*k+2]);
-      second[2*k] = pair[PRODUCT-1:0];
-      second[2*k+1] = pair[2*PRODUCT-1:PRODUCT];
+      second[2*PRODUCT*k +: 2*PRODUCT] = compress(first[3*PRODUCT*k +: PRODUCT], first[(3*k+1)*PRODUCT +: PRODUCT], first[(3*k+2)*PRODUCT +: PRODUCT]);
     end
     for (int k = 0; k < 2; k++) begin
-      pair = compress(second[3*k], second[3*k+1], second[3*k+2]);
-      third[2*k] = pair[PRODUCT-1:0];
-      third[2*k+1] = pair[2*PRODUCT-1:PRODUCT];
+      third[2*PRODUCT*k +: 2*PRODUCT] = compress(second[3*PRODUCT*k +: PRODUCT], second[(3*k+1)*PRODUCT +: PRODUCT], second[(3*k+2)*PRODUCT +: PRODUCT]);
     end
-    pair = compress(third[0], third[1], third[2]);
-    fourth[0] = pair[PRODUCT-1:0];
-    fourth[1] = pair[2*PRODUCT-1:PRODUCT];
-    fourth[2] = third[3];
-    return compress(fourth[0], fourth[1], fourth[2]);
+    fourth[0 +: 2*PRODUCT] = compress(third[0 +: PRODUCT], third[PRODUCT +: PRODUCT], third[2*PRODUCT +: PRODUCT]);
+    fourth[2*PRODUCT +: PRODUCT] = third[3*PRODUCT +: PRODUCT];
+    return compress(fourth[0 +: PRODUCT], fourth[PRODUCT +: PRODUCT], fourth[2*PRODUCT +: PRODUCT]);
   endfunction
 
   function automatic logic [IN_WIDTH-1:0] clip(input logic [ROUNDED-1:0] value);
@@ -255,19 +246,19 @@ module fdi_fft_rotator #(
 
     // STEP 1: PRODUCTS TO CARRY-SAVE
     // real = a c + b s and imag = b c - a s for W = c - j s
-    logic [12:0][PRODUCT-1:0] real_rows;
-    logic [12:0][PRODUCT-1:0] imag_rows;
+    logic [13*PRODUCT-1:0] real_rows;
+    logic [13*PRODUCT-1:0] imag_rows;
     logic [PRODUCT-1:0]       real_sum;
     logic [PRODUCT-1:0]       real_carry;
     logic [PRODUCT-1:0]       imag_sum;
     logic [PRODUCT-1:0]       imag_carry;
 
-    assign real_rows[5:0] = product_rows(in_i, real_cosine);
-    assign real_rows[11:6] = product_rows(in_q, real_sine);
-    assign real_rows[12] = last_row(real_cosine[17], real_sine[17]);
-    assign imag_rows[5:0] = product_rows(in_q, imag_cosine);
-    assign imag_rows[11:6] = product_rows(in_i, imag_sine);
-    assign imag_rows[12] = last_row(imag_cosine[17], imag_sine[17]);
+    assign real_rows[0 +: 6*PRODUCT] = product_rows(in_i, real_cosine);
+    assign real_rows[6*PRODUCT +: 6*PRODUCT] = product_rows(in_q, real_sine);
+    assign real_rows[12*PRODUCT +: PRODUCT] = last_row(real_cosine[17], real_sine[17]);
+    assign imag_rows[0 +: 6*PRODUCT] = product_rows(in_q, imag_cosine);
+    assign imag_rows[6*PRODUCT +: 6*PRODUCT] = product_rows(in_i, imag_sine);
+    assign imag_rows[12*PRODUCT +: PRODUCT] = last_row(imag_cosine[17], imag_sine[17]);
 
     always_ff @(posedge clk) begin
       {real_carry, real_sum} <= reduce(real_rows);

@@ -8,7 +8,7 @@ SOURCES := $(RTL)/fdi_fft_pkg.sv $(RTL)/fdi_fft_twiddle.sv $(RTL)/fdi_fft_sdf_st
 
 RUNS := random:1 gaps:2 gaps:3 fullscale:4 fullscale:5 reset:6 reset:7
 
-.PHONY: bench build vectors synth clean
+.PHONY: bench build vectors icarus synth clean
 
 build: $(BUILD)/bench/Vfdi_fft_tb
 
@@ -36,6 +36,14 @@ bench: build vectors
 	  else echo "FAIL $$test seed $$seed"; grep -m 10 "FAIL" $$log; fail=1; fi; \
 	done; \
 	exit $$fail
+
+# Four-state run, every flop starting at X
+icarus: vectors
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -o $(BUILD)/icarus/fdi_fft_tb.vvp $(SOURCES) > $(BUILD)/icarus/compile.log 2>&1 || (grep -v sorry $(BUILD)/icarus/compile.log; exit 1)
+	cd $(ROOT) && vvp -n $(BUILD)/icarus/fdi_fft_tb.vvp +test=reset +seed=8 +vectors=$(BUILD)/vectors/ > $(BUILD)/icarus/reset-8.log 2>&1
+	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/icarus/reset-8.log | tail -1)" = "BENCH PASS" ]; then echo "PASS icarus reset seed 8: $$(grep frames $(BUILD)/icarus/reset-8.log)"; \
+	else echo "FAIL icarus reset seed 8"; grep -m 10 FAIL $(BUILD)/icarus/reset-8.log; exit 1; fi
 
 # Trial synthesis and timing of the FFT alone
 synth:

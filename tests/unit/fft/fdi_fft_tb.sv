@@ -155,16 +155,23 @@ module fdi_fft_tb;
     end
   endtask
 
+  int          frame;
+  int          t;
+  bit          valid;
+  bit          look;
+  int          k;
+  logic [27:0] bin;
+
   always @(negedge clk) begin
     if (in_reset) begin
       if (out_valid !== 1'b0 || out_start !== 1'b0 || out_end !== 1'b0 || look_start !== 1'b0 || busy !== 1'b0 || saturation !== 1'b0) begin
         fail("outputs active in reset");
       end
     end else if (cycle < HORIZON - 1) begin
-      automatic int  frame = out_frame[cycle];
-      automatic int  t = out_position[cycle];
-      automatic bit  valid = (frame >= 0);
-      automatic bit  look = (out_frame[cycle+1] >= 0) && (out_position[cycle+1] == 0);
+      frame = out_frame[cycle];
+      t = out_position[cycle];
+      valid = (frame >= 0);
+      look = (out_frame[cycle+1] >= 0) && (out_position[cycle+1] == 0);
       if (out_valid !== valid) begin
         fail($sformatf("out_valid %b, expected %b", out_valid, valid));
       end
@@ -188,8 +195,8 @@ module fdi_fft_tb;
       end
       if (valid) begin
         for (int q = 0; q < 4; q++) begin
-          automatic int          k = int'(bitrev4(4'(t))) + 16 * q;
-          automatic logic [27:0] bin = frame_zero[frame] ? zero_bins[64*frame_group[frame]+k] : normal_bins[64*frame_group[frame]+k];
+          k = int'(bitrev4(4'(t))) + 16 * q;
+          bin = frame_zero[frame] ? zero_bins[64*frame_group[frame]+k] : normal_bins[64*frame_group[frame]+k];
           if (out_data[28*q +: 28] !== bin) begin
             fail($sformatf("frame %0d bin %0d: %h, expected %h", frame, k, out_data[28*q +: 28], bin));
           end
@@ -220,7 +227,8 @@ module fdi_fft_tb;
   endtask
 
   task automatic send(input int group, input bit zero, input bit keep);
-    automatic int frame = frames_sent;
+    int frame;
+    frame = frames_sent;
     frame_group[frame] = group;
     frame_zero[frame] = zero;
     frame_keep[frame] = keep;
