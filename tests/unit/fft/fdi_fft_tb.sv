@@ -99,6 +99,7 @@ module fdi_fft_tb;
   // Indexed by cycle: the frame and position in the output register, busy and saturation.
   int   out_frame [HORIZON];
   int   out_position [HORIZON];
+  bit   look_expected [HORIZON];
   bit   busy_expected [HORIZON];
   bit   saturation_expected [HORIZON];
   int   frame_group [MAX_FRAMES];
@@ -121,6 +122,7 @@ module fdi_fft_tb;
       out_frame[start+LATENCY+t] = frame;
       out_position[start+LATENCY+t] = t;
     end
+    look_expected[start+LATENCY-1] = 1'b1;
     for (int r = 1; r <= LATENCY + 16; r++) begin
       busy_expected[start+r] = 1'b1;
     end
@@ -135,6 +137,7 @@ module fdi_fft_tb;
   task automatic forget_from(input int first);
     for (int c = first; c < HORIZON; c++) begin
       out_frame[c] = -1;
+      look_expected[c] = 1'b0;
       busy_expected[c] = 1'b0;
       saturation_expected[c] = 1'b0;
     end
@@ -171,7 +174,7 @@ module fdi_fft_tb;
       frame = out_frame[cycle];
       t = out_position[cycle];
       valid = (frame >= 0);
-      look = (out_frame[cycle+1] >= 0) && (out_position[cycle+1] == 0);
+      look = look_expected[cycle];
       if (out_valid !== valid) begin
         fail($sformatf("out_valid %b, expected %b", out_valid, valid));
       end
@@ -214,7 +217,14 @@ module fdi_fft_tb;
   end
 
   // DRIVER
+  // Junk between slots is random or full scale, the largest that the stages pass along.
   task automatic idle(input int count, input bit junk);
+    logic [63:0] pattern;
+    case ($urandom % 3)
+      0:       pattern = 64'h8080_8080_8080_8080;
+      1:       pattern = 64'h7f80_807f_7f80_807f;
+      default: pattern = 64'h0;
+    endcase
     for (int k = 0; k < count; k++) begin
       @(negedge clk);
       in_valid = 1'b0;
@@ -222,7 +232,7 @@ module fdi_fft_tb;
       in_end = 1'b0;
       in_keep = junk ? 1'($urandom) : 1'b0;
       in_tag = junk ? 8'($urandom) : 8'h00;
-      in_data = junk ? {$urandom, $urandom} : 64'h0;
+      in_data = junk ? ((pattern != 64'h0) ? pattern : {$urandom, $urandom}) : 64'h0;
     end
   endtask
 
@@ -286,6 +296,7 @@ module fdi_fft_tb;
     for (int c = 0; c < HORIZON; c++) begin
       out_frame[c] = -1;
       out_position[c] = 0;
+      look_expected[c] = 1'b0;
       busy_expected[c] = 1'b0;
       saturation_expected[c] = 1'b0;
     end
