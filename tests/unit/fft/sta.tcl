@@ -18,29 +18,46 @@ set_output_delay 0 -clock clk [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [delete_from_list [all_inputs] [get_ports clk]]
 set_load 4 [all_outputs]
 
-# WORST PATH PER UNIT
-# Endpoints are grouped by the unit whose register they are.
+# WORST PATH PER UNIT AND STEP
+# Endpoints are grouped by the register that they belong to.
 set units {
   stage1 {*u_stage1.*}
   stage2 {*u_stage2.*}
-  lane_rotator {*u_lane_rotator.*}
+  lane_rotator.control {*u_lane_rotator.phase* *u_lane_rotator.arriving* *u_lane_rotator.active* *u_lane_rotator.valid* *u_lane_rotator.out_start* *u_lane_rotator.g_rotate.twiddle_address* *u_lane_rotator.g_rotate.g_digit*}
+  lane_rotator.tree {*u_lane_rotator.g_rotate.real_sum* *u_lane_rotator.g_rotate.real_carry* *u_lane_rotator.g_rotate.imag_sum* *u_lane_rotator.g_rotate.imag_carry*}
+  lane_rotator.low {*u_lane_rotator.g_rotate.*_low* *u_lane_rotator.g_rotate.*_high_*}
+  lane_rotator.clip {*u_lane_rotator.out_i* *u_lane_rotator.out_q* *u_lane_rotator.saturation*}
   stage3 {*u_stage3.*}
   stage4 {*u_stage4.*}
-  w64_rotator {*u_w64_rotator.*}
-  cross {*u_cross.*}
+  w64_rotator.control {*u_w64_rotator.phase* *u_w64_rotator.arriving* *u_w64_rotator.active* *u_w64_rotator.valid* *u_w64_rotator.out_start* *u_w64_rotator.g_rotate.twiddle_address* *u_w64_rotator.g_rotate.g_digit*}
+  w64_rotator.tree {*u_w64_rotator.g_rotate.real_sum* *u_w64_rotator.g_rotate.real_carry* *u_w64_rotator.g_rotate.imag_sum* *u_w64_rotator.g_rotate.imag_carry*}
+  w64_rotator.low {*u_w64_rotator.g_rotate.*_low* *u_w64_rotator.g_rotate.*_high_*}
+  w64_rotator.high {*u_w64_rotator.g_rotate.*_held*}
+  w64_rotator.clip {*u_w64_rotator.out_i* *u_w64_rotator.out_q* *u_w64_rotator.saturation* *u_w64_rotator.g_delay.*}
+  cross1 {*u_cross.a0_* *u_cross.a1_* *u_cross.b0_* *u_cross.b1_*}
+  cross2 {*u_cross.out_i* *u_cross.out_q* *u_cross.count* *u_cross.look_start* *u_cross.out_start* *u_cross.out_valid* *u_cross.out_end*}
+  top {busy* saturation* tag_* keep_* out_tag* out_keep*}
 }
-foreach {unit pattern} $units {
+set grouped 0
+foreach {unit patterns} $units {
   set ends {}
   foreach cell [all_registers -cells] {
-    if {[string match $pattern [get_full_name $cell]]} {
-      lappend ends [get_pins -of_objects $cell -filter "direction == input && name == D"]
+    foreach pattern $patterns {
+      if {[string match $pattern [get_full_name $cell]]} {
+        lappend ends [get_pins -of_objects $cell -filter "direction == input && name == D"]
+        break
+      }
     }
   }
+  incr grouped [llength $ends]
   set path [find_timing_paths -to $ends -group_path_count 1 -path_delay max]
-  puts [format "UNIT %-13s flops %5d  arrival %7.1f ps  slack %7.1f ps  %s -> %s" $unit [llength $ends] \
+  puts [format "UNIT %-20s flops %5d  arrival %7.1f ps  slack %7.1f ps  %s -> %s" $unit [llength $ends] \
     [get_property [lindex [get_property $path points] end] arrival] [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+# Every flop belongs to one unit.
+puts "UNIT grouped $grouped of [llength [all_registers -cells]] flops"
+
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -digits 1
 report_tns
 report_wns
