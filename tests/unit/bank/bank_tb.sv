@@ -720,7 +720,7 @@ module bank_tb;
     map_wait = 0;
   endtask
 
-  task automatic apply_reset(input int length);
+  task automatic apply_reset(input int length, input bit resume);
     @(negedge clk);
     in_reset = 1'b1;
     reset_cycle = cycle;
@@ -733,7 +733,16 @@ module bank_tb;
     clear_model();
     core_rst_n = 1'b1;
     in_reset = 1'b0;
-    frames_paused = 1'b1;
+    frames_paused = !resume;
+
+    // A resumed run writes the map, enables the streams and starts a frame
+    // in the first cycle after the reset
+    if (resume) begin
+      load_index = 0;
+      map_mode = 2;
+      stream_enable = 4'b1111;
+      next_start = cycle + 3;
+    end
   endtask
 
   // SEQUENCES
@@ -830,7 +839,7 @@ module bank_tb;
       frame_keep[f] = 1'b0;
       frame_tag[f] = '0;
     end
-    apply_reset(40);
+    apply_reset(40, 1'b0);
 
     // Model maps on model bins, two passes so that every slot is reused
     // under another map
@@ -915,22 +924,25 @@ module bank_tb;
     check(stall_frames > 256 && overflows[0] - stall_overflows >= stall_frames - 32,
           $sformatf("stream 0 lost %0d of %0d frames", overflows[0] - stall_overflows, stall_frames));
 
-    // Core reset in mid-traffic, then a partial map after a full one
-    apply_reset(40);
-    for (int k = 0; k < 64; k++) begin
-      check(map_model[k] == '0, "map not cleared");
-    end
-    map_mode = 0;
+    // Core reset in mid-traffic, with the map loaded while frames run
+    // from the first cycle after it, then a partial map after a full one
     for (int k = 0; k < 64; k++) begin
       entries[k] = {1'b1, 2'(k / 16), 4'(k % 16)};
+      load_map[k] = entries[k];
     end
-    load_whole_map();
-    set_streams(4'b1111, 0);
+    map_mode = 0;
+    gap_limit = 0;
+    cancel_percent = 0;
     for (int s = 0; s < 4; s++) begin
       ready_mode[s] = 0;
     end
+    apply_reset(40, 1'b1);
+    check(map_rd_data == '0, "map not cleared by the reset");
+    while (load_index < 64 || map_wr_req) begin
+      @(negedge clk);
+    end
+    map_mode = 0;
     gap_limit = 2;
-    cancel_percent = 0;
     run_frames(40);
     for (int k = 0; k < 64; k++) begin
       entries[k] = {(k % 16) < 12, 2'(k / 16), 4'(k % 16)};
