@@ -470,14 +470,17 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through ``fdi_reset_sync`` (two flops on
 the domain's clock), and the logic behind it uses a synchronous reset. Data
-path registers are not reset. Every clock gate is enabled while its domain's
-reset is applied, so the synchronous resets reach the flops behind it.
+path registers are not reset. Every clock gate in front of flops with a
+synchronous reset is enabled while its domain's reset is applied, so the reset
+reaches them. The SRAM clocks run only for accesses, since nothing behind them
+is reset.
 
 Core reset alone
    The framer, FFT control, router control, map (all entries invalid), read
    controllers, offsets, enables and status are cleared, and every
-   ``sub{s}_valid`` is low. The written-half record is cleared, so nothing is
-   read from before the reset. An APB access during the core reset completes
+   ``sub{s}_valid`` is low. The written-half record is not reset, because a
+   stream reads only frames that completed after its enable, and each of them
+   cleared its slot's bits when it reached the router. An APB access during the core reset completes
    with ``apb_pslverr`` and has no effect. The APB side sees the core reset
    through a synchronizer and treats the core as in reset until three
    ``pclk`` edges after the core's own reset has ended. The pass-through is
@@ -524,10 +527,12 @@ Clocks, gating and modes
 
 Clock gates (``fdi_clock_gate``, an ICG cell with its test enable on
 ``scan_en``) sit on the read and write clock of each SRAM, on each stream's
-read controller, on the framer, FFT and router, on the map in groups of eight
-entries and on the APB registers. The framer, FFT and router gate is open
-while ``CTRL.enable`` is set, a frame is in flight, or the core reset is
-applied. An SRAM's write clock runs only in cycles that write it, and its read
+read controller, on the framer and FFT, on the router pipeline, on the map in
+groups of eight entries and on the APB registers. The framer and FFT gate is
+open while ``CTRL.enable`` is set, a frame is in flight, or the core reset is
+applied. The router's own gate opens one cycle ahead of a frame's bins and
+stays open while the frame is in the router, so that map writes can be applied
+between frames while the front end is stopped. An SRAM's write clock runs only in cycles that write it, and its read
 clock only in cycles that read it. The converter registers, the pass-through
 and each stream's output buffer are never gated, so every port register hangs
 on an ungated leaf of the tree.

@@ -142,10 +142,10 @@ module fdi_bank #(
       end
     end
 
+    // Not reset: a slot is cleared when its frame reaches the router, and
+    // only frames that completed after a stream's enable are read.
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        record[slot] <= '0;
-      end else if (clear && clear_slot == 5'(slot)) begin
+      if (clear && clear_slot == 5'(slot)) begin
         record[slot] <= set;
       end else begin
         record[slot] <= record[slot] | set;
