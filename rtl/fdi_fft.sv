@@ -143,7 +143,7 @@ module fdi_fft (
       .KIND     (1),
       .LANE     (l),
       .STEPS    (4),
-      .SPLIT    (16)
+      .SPLIT    (14)
     ) u_w64_rotator (
       .clk        (clk),
       .core_rst_n (core_rst_n),
@@ -186,8 +186,8 @@ module fdi_fft (
   end
 
   // TAG AND KEEP
-  // Slots are at least 16 cycles apart, so two holding registers carry a frame's tag over the
-  // 28 cycles: one from in_start, one from the lane rotator input of lane 0 at cycle 14.
+  // Slots are at least 16 cycles apart, so the tag is held from in_start, again from the cycle
+  // in which lane 0 reaches the lane rotator (14), and in the output register from look_start.
   logic [7:0] tag_early;
   logic [7:0] tag_late;
   logic       keep_early;

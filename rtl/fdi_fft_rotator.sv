@@ -130,6 +130,8 @@ module fdi_fft_rotator #(
   (* keep *) logic       arriving;   // phase is a position of a frame
   (* keep *) logic       active;     // the input holds an element of a frame
 
+  // Clip events count only for elements of a frame, which also keeps the event free of unknown
+  // values while the lines still hold the data of before the reset.
   logic [STEPS-2:0] valid;   // an element of a frame in the registers after steps 1 to STEPS - 1
 
   assign busy = active;
@@ -248,10 +250,10 @@ module fdi_fft_rotator #(
     // real = a c + b s and imag = b c - a s for W = c - j s
     logic [13*PRODUCT-1:0] real_rows;
     logic [13*PRODUCT-1:0] imag_rows;
-    logic [PRODUCT-1:0]       real_sum;
-    logic [PRODUCT-1:0]       real_carry;
-    logic [PRODUCT-1:0]       imag_sum;
-    logic [PRODUCT-1:0]       imag_carry;
+    logic [PRODUCT-1:0]    real_sum;
+    logic [PRODUCT-1:0]    real_carry;
+    logic [PRODUCT-1:0]    imag_sum;
+    logic [PRODUCT-1:0]    imag_carry;
 
     assign real_rows[0 +: 6*PRODUCT] = product_rows(in_i, real_cosine);
     assign real_rows[6*PRODUCT +: 6*PRODUCT] = product_rows(in_q, real_sine);
@@ -267,16 +269,16 @@ module fdi_fft_rotator #(
 
     // STEP 2: LOW SUM
     // Only the carry out of the bits below the rounding point is kept from them.
-    logic [SPLIT:0]    real_low_next;
-    logic [SPLIT:0]    imag_low_next;
-    logic [LOW-1:0]    real_low;
-    logic [LOW-1:0]    imag_low;
-    logic              real_low_carry;
-    logic              imag_low_carry;
-    logic [HIGH-1:0]   real_high_sum;
-    logic [HIGH-1:0]   real_high_carry;
-    logic [HIGH-1:0]   imag_high_sum;
-    logic [HIGH-1:0]   imag_high_carry;
+    logic [SPLIT:0]  real_low_next;
+    logic [SPLIT:0]  imag_low_next;
+    logic [LOW-1:0]  real_low;
+    logic [LOW-1:0]  imag_low;
+    logic            real_low_carry;
+    logic            imag_low_carry;
+    logic [HIGH-1:0] real_high_sum;
+    logic [HIGH-1:0] real_high_carry;
+    logic [HIGH-1:0] imag_high_sum;
+    logic [HIGH-1:0] imag_high_carry;
 
     assign real_low_next = {1'b0, real_sum[SPLIT-1:0]} + {1'b0, real_carry[SPLIT-1:0]};
     assign imag_low_next = {1'b0, imag_sum[SPLIT-1:0]} + {1'b0, imag_carry[SPLIT-1:0]};
@@ -293,11 +295,10 @@ module fdi_fft_rotator #(
     end
 
     // STEP 3: HIGH SUM AND CLIP
+    logic [HIGH:0]      real_high;
+    logic [HIGH:0]      imag_high;
     logic [ROUNDED-1:0] real_rounded;
     logic [ROUNDED-1:0] imag_rounded;
-
-    logic [HIGH:0] real_high;
-    logic [HIGH:0] imag_high;
 
     // The low bit carries the carry of the low sum into the high one.
     assign real_high = {real_high_sum, 1'b1} + {real_high_carry, real_low_carry};
