@@ -8,7 +8,7 @@ SOURCES := $(RTL)/fdi_fft_pkg.sv $(RTL)/fdi_fft_twiddle.sv $(RTL)/fdi_fft_sdf_st
 
 RUNS := random:1 gaps:2 gaps:3 fullscale:4 fullscale:5 reset:6 reset:7
 
-.PHONY: bench build vectors icarus synth clean
+.PHONY: bench build vectors icarus synth speed clean
 
 build: $(BUILD)/bench/Vfdi_fft_tb
 
@@ -45,17 +45,20 @@ icarus: vectors
 	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/icarus/reset-8.log | tail -1)" = "BENCH PASS" ]; then echo "PASS icarus reset seed 8: $$(grep frames $(BUILD)/icarus/reset-8.log)"; \
 	else echo "FAIL icarus reset seed 8"; grep -m 10 FAIL $(BUILD)/icarus/reset-8.log; exit 1; fi
 
-# Trial synthesis and timing of the FFT alone
-synth:
-	mkdir -p $(BUILD)/synth/lib
+# Trial synthesis and timing of the FFT alone: synth with abc -D 1000 as in the unit brief,
+# speed with the flow's delay script
+synth speed: %: %-libraries
+	cd $(BUILD)/$@ && FFT_BUILD=$(BUILD)/$@ $(if $(filter speed,$@),ABC_SPEED=1) yosys -c $(CURDIR)/synth.tcl > synth.log 2>&1 || (tail -20 synth.log; exit 1)
+	cd $(BUILD)/$@ && FFT_BUILD=$(BUILD)/$@ sta -exit $(CURDIR)/sta.tcl > sta.log 2>&1 || (tail -20 sta.log; exit 1)
+	grep -E "^UNIT|^FANOUT|^KEPT" $(BUILD)/$@/sta.log
+	grep -E "cells$$|DFFHQN" $(BUILD)/$@/cells.txt
+
+%-libraries:
+	mkdir -p $(BUILD)/$*/lib
 	for library in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*; do \
 	  name=$$(basename $$library .gz); \
-	  [ -f $(BUILD)/synth/lib/$$name ] || { case $$library in *.gz) zcat $$library;; *) cat $$library;; esac; } > $(BUILD)/synth/lib/$$name; \
+	  [ -f $(BUILD)/$*/lib/$$name ] || { case $$library in *.gz) zcat $$library;; *) cat $$library;; esac; } > $(BUILD)/$*/lib/$$name; \
 	done
-	cd $(BUILD)/synth && FFT_BUILD=$(BUILD)/synth yosys -c $(CURDIR)/synth.tcl > synth.log 2>&1 || (tail -20 synth.log; exit 1)
-	cd $(BUILD)/synth && FFT_BUILD=$(BUILD)/synth sta -exit $(CURDIR)/sta.tcl > sta.log 2>&1 || (tail -20 sta.log; exit 1)
-	grep -E "^UNIT|^FANOUT" $(BUILD)/synth/sta.log
-	grep -E "cells$$|DFFHQN" $(BUILD)/synth/cells.txt
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/vectors

@@ -95,3 +95,23 @@ foreach cell [all_registers -cells] {
   }
 }
 puts "FANOUT worst $worst $worst_name"
+
+# REPLICATED REGISTERS
+# Copies of equal registers that synthesis kept apart
+foreach {class pattern} {
+  selects {*.g_copy*phase_*}
+  counters {*.phase[[]*}
+  twiddle_addresses {*twiddle_address*}
+  twiddle_digits {*twiddle_real* *twiddle_imag*}
+} {
+  set count 0
+  foreach cell [all_registers -cells] {
+    foreach one $pattern {
+      if {[string match $one [get_full_name $cell]]} {
+        incr count
+        break
+      }
+    }
+  }
+  puts "KEPT $class $count"
+}
