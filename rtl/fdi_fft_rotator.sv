@@ -124,8 +124,8 @@ module fdi_fft_rotator #(
   endfunction
 
   // CONTROL
-  // phase is the position of the element that arrives in the next cycle. Each set of twiddle
-  // registers has its own copy of it as the ROM address.
+  // phase is the position of the element that arrives in the next cycle. The twiddle ROMs have
+  // their own copies of it as addresses.
   (* keep *) logic [3:0] phase;
   (* keep *) logic       arriving;   // phase is a position of a frame
   (* keep *) logic       active;     // the input holds an element of a frame
