@@ -9,7 +9,7 @@ SOURCES := $(RTL)/fdi_sync.sv $(RTL)/fdi_reset_sync.sv $(RTL)/fdi_clock_gate.sv 
 
 RUNS := directed:1 directed:2 cut_core:3 cut_apb:4 cut_both:5 random:6 random:7 random:8
 
-.PHONY: bench build faults synth clean
+.PHONY: bench build icarus faults synth formal formal-faults clean
 
 build: $(BUILD)/bench/Vfdi_apb_tb
 
@@ -29,6 +29,21 @@ bench: build
 	  $(BUILD)/bench/Vfdi_apb_tb +test=$$test +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 +verilator+quiet > $$log 2>&1; \
 	  if [ "$$(grep -v "^- " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "FAIL" $$log; then echo "PASS $$test seed $$seed"; \
 	  else echo "FAIL $$test seed $$seed"; grep -m 10 "FAIL" $$log; fail=1; fi; \
+	done; \
+	exit $$fail
+
+# Four-state runs, in which every flop and latch starts unknown.
+icarus: $(SOURCES)
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -o $(BUILD)/icarus/fdi_apb_tb.vvp -s fdi_apb_tb $(SOURCES) > $(BUILD)/icarus/compile.log 2>&1 || \
+	  { cat $(BUILD)/icarus/compile.log; exit 1; }
+	@fail=0; \
+	for run in $(RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  log=$(BUILD)/icarus/$$test-$$seed.log; \
+	  timeout 600 vvp -n $(BUILD)/icarus/fdi_apb_tb.vvp +test=$$test +seed=$$seed > $$log 2>&1; \
+	  if [ "$$(grep -v finish $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "FAIL" $$log; then echo "PASS four-state $$test seed $$seed"; \
+	  else echo "FAIL four-state $$test seed $$seed"; grep -m 10 "FAIL" $$log; fail=1; fi; \
 	done; \
 	exit $$fail
 
@@ -70,6 +85,32 @@ synth:
 	    { tail -20 $(BUILD)/synth/$$unit.log; exit 1; }; \
 	  echo "$$unit: $$(grep -m1 -E 'cells$$' $(BUILD)/synth/$$unit.cells.txt | awk '{print $$1 " cells, " $$2 " um2"}'), $$(grep -E '(DFF|ICG)' $(BUILD)/synth/$$unit.cells.txt | awk '/DFF/ {f += $$1} /ICG/ {g += $$1} END {print f + 0 " flops, " g + 0 " clock gates"}')"; \
 	done
+
+# The proof runs abc pdr and the reached cases smtbmc, each to its end.
+formal:
+	mkdir -p $(BUILD)/formal
+	cd $(ROOT)/formal && sby -f handshake.sby prove -d $(BUILD)/formal/prove > $(BUILD)/formal/prove.log 2>&1; \
+	  grep -m1 "DONE (PASS" $(BUILD)/formal/prove.log || { grep "summary" $(BUILD)/formal/prove.log; exit 1; }
+	cd $(ROOT)/formal && sby -f handshake.sby cover -d $(BUILD)/formal/cover > $(BUILD)/formal/cover.log 2>&1; \
+	  grep -m1 "DONE (PASS" $(BUILD)/formal/cover.log || { grep "summary" $(BUILD)/formal/cover.log; exit 1; }
+
+# The proof must fail on these faults of faults.txt.
+FORMAL_FAULTS := 1 2 3
+
+formal-faults:
+	@fail=0; \
+	for number in $(FORMAL_FAULTS); do \
+	  line=$$(sed -n "$${number}p" faults.txt); \
+	  file=$$(echo "$$line" | cut -f1); edit=$$(echo "$$line" | cut -f2); text=$$(echo "$$line" | cut -f3); \
+	  dir=$(BUILD)/formal_faults/$$number; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl $$dir/tests/unit/apb; \
+	  cp -r $(ROOT)/formal $$dir/; cp $(RTL)/*.sv $$dir/rtl/; cp icg_cell.sv $$dir/tests/unit/apb/; \
+	  sed -i "$$edit" $$dir/rtl/$$file; \
+	  (cd $$dir/formal && timeout 1800 sby -f handshake.sby prove -d $$dir/prove > $$dir/prove.log 2>&1); \
+	  if grep -q "DONE (FAIL" $$dir/prove.log; then echo "fault $$number caught by the proof: $$text"; \
+	  else echo "fault $$number MISSED by the proof: $$text"; fail=1; fi; \
+	done; \
+	exit $$fail
 
 clean:
 	rm -rf $(BUILD)/bench

@@ -3,8 +3,10 @@
 module fdi_apb_tb;
 
   // SETTINGS
+  logic phases_set = 1'b0;
   string test;
   int seed;
+  int seed_state;
   int errors;
   int checks;
   realtime clk_phase;
@@ -153,7 +155,7 @@ module fdi_apb_tb;
 
   function automatic void expect_true(logic condition, string text);
     checks++;
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       fail(text);
     end
   endfunction
@@ -336,6 +338,9 @@ module fdi_apb_tb;
       map_rose = map_wr_req && !c_map_wr_req;
       clear = 7'd0;
 
+      // no unknown control level once the reset has acted
+      expect_true((^{ack, map_wr_req, core_ready, enable, stream_enable, offset0, offset1, offset2, offset3}) !== 1'bx, "unknown core control output");
+
       // handshake rules
       if (c_core_rst_n) begin
         expect_true(!ack_rose || c_req_sync || c_map_wr_req || (tb_is_map(c_addr) && !c_write), "ack rose without a request");
@@ -438,6 +443,7 @@ module fdi_apb_tb;
 
   always @(negedge pclk) begin
     if (p_valid === 1'b1 && apb_rst_n) begin
+      expect_true((^{req, pready, pslverr, ack_sync, core_ready_sync}) !== 1'bx, "unknown APB control output");
       expect_true(!(req && !p_req) || (!p_ack_sync && p_core_ready_sync), "request raised before the acknowledge was seen low");
       expect_true(!(req && p_req) || (req_addr == p_req_addr && req_wdata == p_req_wdata && req_write == p_req_write), "request data changed while req was high");
       expect_true(!(pready && p_pready), "pready high for two cycles");
@@ -1068,7 +1074,8 @@ module fdi_apb_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
+    seed_state = seed;
+    void'($urandom(seed_state));
     clk_phase = 0.001 * $urandom_range(999, 0);
     pclk_phase = 0.001 * $urandom_range(9999, 0);
     $display("apb unit bench: test %s, seed %0d, clk phase %0.3f ns, pclk phase %0.3f ns", test, seed, clk_phase, pclk_phase);
@@ -1078,21 +1085,24 @@ module fdi_apb_tb;
     #(0.001 * $urandom_range(20000, 0));
     presetn = 1'b1;
     wait_ready();
-    case (test)
-      "directed": begin
-        test_registers();
-        test_status();
-        test_frame();
-        test_timing();
-        test_core_reset_window();
-        test_apb_reset_window();
-      end
-      "cut_core": test_cut(0);
-      "cut_apb": test_cut(1);
-      "cut_both": test_cut(2);
-      "random": test_random(3000);
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    if (test == "directed") begin
+      test_registers();
+      test_status();
+      test_frame();
+      test_timing();
+      test_core_reset_window();
+      test_apb_reset_window();
+    end else if (test == "cut_core") begin
+      test_cut(0);
+    end else if (test == "cut_apb") begin
+      test_cut(1);
+    end else if (test == "cut_both") begin
+      test_cut(2);
+    end else if (test == "random") begin
+      test_random(3000);
+    end else begin
+      fail($sformatf("unknown test %s", test));
+    end
     idle_pclk(20);
     $display("apb unit bench: %0d checks, %0d errors, %0d replays", checks, errors, replays);
     if (errors == 0 && checks > 0) begin
@@ -1104,7 +1114,6 @@ module fdi_apb_tb;
   end
 
   // CLOCK GENERATORS
-  logic phases_set = 1'b0;
 
   initial begin
     wait (phases_set);
