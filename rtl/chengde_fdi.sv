@@ -103,13 +103,12 @@ module chengde_fdi #(
   logic enable;
   logic framer_busy;
   logic fft_busy;
-  logic router_busy;
   logic fft_clock_enable;
   logic fft_clk;
 
-  // Open while enabled, while a frame is in flight and during the core reset, so that the
-  // synchronous resets reach the flops behind the gate.
-  assign fft_clock_enable = enable | framer_busy | fft_busy | router_busy | ~core_rst_n;
+  // Open while enabled, while a frame is in the framer or the FFT and during the core reset,
+  // so that the synchronous resets reach the flops behind the gate.
+  assign fft_clock_enable = enable | framer_busy | fft_busy | ~core_rst_n;
 
   fdi_clock_gate u_fft_gate (
     .clk     (clk),
@@ -176,7 +175,7 @@ module chengde_fdi #(
 
   // ROUTER
   // The router gates its own pipeline and map groups, and the map must take APB writes while
-  // the FFT clock is stopped, so it runs on the ungated clock.
+  // the FFT clock is stopped, so it runs on the ungated clock and its busy is not needed here.
   logic         map_wr_req;
   logic [5:0]   map_wr_index;
   logic [6:0]   map_wr_data;
@@ -221,7 +220,7 @@ module chengde_fdi #(
     .bc_pos       (bc_pos),
     .done_valid   (done_valid),
     .done_tag     (done_tag),
-    .busy         (router_busy)
+    .busy         ()
   );
 
   // BANKS AND STREAMS
