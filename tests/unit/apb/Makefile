@@ -94,7 +94,7 @@ formal:
 	cd $(ROOT)/formal && sby -f handshake.sby cover -d $(BUILD)/formal/cover > $(BUILD)/formal/cover.log 2>&1; \
 	  grep -m1 "DONE (PASS" $(BUILD)/formal/cover.log || { grep "summary" $(BUILD)/formal/cover.log; exit 1; }
 
-# The proof must fail on these faults of faults.txt.
+# The bounded check, 200 ns deep, must fail on these faults of faults.txt.
 FORMAL_FAULTS := 1 2 3
 
 formal-faults:
@@ -106,9 +106,9 @@ formal-faults:
 	  rm -rf $$dir; mkdir -p $$dir/rtl $$dir/tests/unit/apb; \
 	  cp -r $(ROOT)/formal $$dir/; cp $(RTL)/*.sv $$dir/rtl/; cp icg_cell.sv $$dir/tests/unit/apb/; \
 	  sed -i "$$edit" $$dir/rtl/$$file; \
-	  (cd $$dir/formal && timeout 1800 sby -f handshake.sby prove -d $$dir/prove > $$dir/prove.log 2>&1); \
-	  if grep -q "DONE (FAIL" $$dir/prove.log; then echo "fault $$number caught by the proof: $$text"; \
-	  else echo "fault $$number MISSED by the proof: $$text"; fail=1; fi; \
+	  (cd $$dir/formal && timeout 1800 sby -f handshake.sby bmc -d $$dir/bmc > $$dir/bmc.log 2>&1); \
+	  if grep -q "DONE (FAIL" $$dir/bmc.log; then echo "fault $$number caught by the bounded check: $$text"; \
+	  else echo "fault $$number MISSED by the bounded check: $$text"; fail=1; fi; \
 	done; \
 	exit $$fail
 
