@@ -35,7 +35,10 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=programming", "+test=partial", "+test=backpressure",
+      "+test=resets", "+test=reset_stress", "+test=cadence", "+test=fullscale", "+test=conflicts", "+test=enable"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fdi_model.py",
