@@ -158,34 +158,34 @@ module fdi_fft_tb;
     end
   endtask
 
-  int          frame;
-  int          t;
-  bit          valid;
-  bit          look;
-  int          k;
-  logic [27:0] bin;
+  int          seen_frame;      // frame and position in the output register
+  int          seen_position;
+  bit          seen_valid;
+  bit          seen_look;
+  int          bin_index;
+  logic [27:0] bin_expected;
 
   always @(negedge clk) begin
     if (in_reset) begin
       if (out_valid !== 1'b0 || out_start !== 1'b0 || out_end !== 1'b0 || look_start !== 1'b0 || busy !== 1'b0 || saturation !== 1'b0) begin
         fail("outputs active in reset");
       end
-    end else if (cycle < HORIZON - 1) begin
-      frame = out_frame[cycle];
-      t = out_position[cycle];
-      valid = (frame >= 0);
-      look = look_expected[cycle];
-      if (out_valid !== valid) begin
-        fail($sformatf("out_valid %b, expected %b", out_valid, valid));
+    end else if (cycle < HORIZON) begin
+      seen_frame = out_frame[cycle];
+      seen_position = out_position[cycle];
+      seen_valid = (seen_frame >= 0);
+      seen_look = look_expected[cycle];
+      if (out_valid !== seen_valid) begin
+        fail($sformatf("out_valid %b, expected %b", out_valid, seen_valid));
       end
-      if (out_start !== (valid && t == 0)) begin
+      if (out_start !== (seen_valid && seen_position == 0)) begin
         fail($sformatf("out_start %b", out_start));
       end
-      if (out_end !== (valid && t == 15)) begin
+      if (out_end !== (seen_valid && seen_position == 15)) begin
         fail($sformatf("out_end %b", out_end));
       end
-      if (look_start !== look) begin
-        fail($sformatf("look_start %b, expected %b", look_start, look));
+      if (look_start !== seen_look) begin
+        fail($sformatf("look_start %b, expected %b", look_start, seen_look));
       end
       if (busy !== busy_expected[cycle]) begin
         fail($sformatf("busy %b, expected %b", busy, busy_expected[cycle]));
@@ -196,20 +196,20 @@ module fdi_fft_tb;
       if (saturation === 1'b1) begin
         saturation_events++;
       end
-      if (valid) begin
+      if (seen_valid) begin
         for (int q = 0; q < 4; q++) begin
-          k = int'(bitrev4(4'(t))) + 16 * q;
-          bin = frame_zero[frame] ? zero_bins[64*frame_group[frame]+k] : normal_bins[64*frame_group[frame]+k];
-          if (out_data[28*q +: 28] !== bin) begin
-            fail($sformatf("frame %0d bin %0d: %h, expected %h", frame, k, out_data[28*q +: 28], bin));
+          bin_index = int'(bitrev4(4'(seen_position))) + 16 * q;
+          bin_expected = frame_zero[seen_frame] ? zero_bins[64*frame_group[seen_frame]+bin_index] : normal_bins[64*frame_group[seen_frame]+bin_index];
+          if (out_data[28*q +: 28] !== bin_expected) begin
+            fail($sformatf("frame %0d bin %0d: %h, expected %h", seen_frame, bin_index, out_data[28*q +: 28], bin_expected));
           end
         end
-        if (t == 0) begin
-          if (out_tag !== 8'(frame) || out_keep !== frame_keep[frame]) begin
-            fail($sformatf("frame %0d tag %h keep %b", frame, out_tag, out_keep));
+        if (seen_position == 0) begin
+          if (out_tag !== 8'(seen_frame) || out_keep !== frame_keep[seen_frame]) begin
+            fail($sformatf("frame %0d tag %h keep %b", seen_frame, out_tag, out_keep));
           end
         end
-        if (t == 15) begin
+        if (seen_position == 15) begin
           frames_checked++;
         end
       end
