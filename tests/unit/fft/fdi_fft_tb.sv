@@ -105,6 +105,9 @@ module fdi_fft_tb;
   int   frame_group [MAX_FRAMES];
   bit   frame_zero [MAX_FRAMES];
   bit   frame_keep [MAX_FRAMES];
+  int   frame_start [MAX_FRAMES];
+  int   latency_low;
+  int   latency_high;
   int   frames_sent;
   int   frames_checked;
   int   cycle;
@@ -204,6 +207,10 @@ module fdi_fft_tb;
             fail($sformatf("frame %0d bin %0d: %h, expected %h", seen_frame, bin_index, out_data[28*q +: 28], bin_expected));
           end
         end
+        if (seen_position == 0 && out_start === 1'b1) begin
+          latency_low = (cycle - frame_start[seen_frame] < latency_low) ? cycle - frame_start[seen_frame] : latency_low;
+          latency_high = (cycle - frame_start[seen_frame] > latency_high) ? cycle - frame_start[seen_frame] : latency_high;
+        end
         if (seen_position == 0) begin
           if (out_tag !== 8'(seen_frame) || out_keep !== frame_keep[seen_frame]) begin
             fail($sformatf("frame %0d tag %h keep %b", seen_frame, out_tag, out_keep));
@@ -246,6 +253,7 @@ module fdi_fft_tb;
     for (int c = 0; c < 16; c++) begin
       @(negedge clk);
       if (c == 0) begin
+        frame_start[frame] = cycle;
         expect_frame(cycle, frame);
       end
       in_valid = 1'b1;
@@ -305,6 +313,8 @@ module fdi_fft_tb;
     frames_sent = 0;
     frames_checked = 0;
     saturation_events = 0;
+    latency_low = HORIZON;
+    latency_high = 0;
     resets = 0;
     core_rst_n = 1'b0;
     in_valid = 1'b0;
@@ -337,10 +347,13 @@ module fdi_fft_tb;
     end
     idle(LATENCY + 24, 1'b1);
 
-    $display("frames sent %0d, checked %0d, resets %0d, saturation events %0d, latency %0d cycles",
-             frames_sent, frames_checked, resets, saturation_events, LATENCY);
+    $display("frames sent %0d, checked %0d, resets %0d, saturation events %0d, in_start to out_start %0d to %0d cycles",
+             frames_sent, frames_checked, resets, saturation_events, latency_low, latency_high);
     if (frames_checked == 0 || (resets == 0 && frames_checked != frames_sent)) begin
       fail("frames lost");
+    end
+    if (latency_low != LATENCY || latency_high != LATENCY) begin
+      fail("latency");
     end
     if (stream == "fullscale" && saturation_events == 0) begin
       fail("no saturation seen");
