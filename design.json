@@ -24,27 +24,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "chengde_fdi_tb",
-    "files": ["tb/chengde_fdi_tb.sv"],
+    "files": [
+      "tb/chengde_fdi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload", "+test=programming", "+test=partial", "+test=backpressure",
-      "+test=resets", "+test=reset_stress", "+test=cadence", "+test=fullscale", "+test=conflicts", "+test=enable"
+      "+test=workload +seed=1",
+      "+test=programming +seed=2",
+      "+test=partial +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=resets +seed=5",
+      "+test=reset_stress +seed=6",
+      "+test=cadence +seed=7",
+      "+test=fullscale +seed=8",
+      "+test=conflicts +seed=9",
+      "+test=enable +seed=10",
+      "+test=reset_stress +seed=11",
+      "+test=backpressure +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fdi_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -188,23 +188,25 @@ module fdi_fft (
   // TAG AND KEEP
   // Slots are at least 16 cycles apart, so the tag is held from in_start, again from the cycle
   // in which lane 0 reaches the lane rotator (14), and in the output register from look_start.
+  // The framer decides keep only in the slot's last cycle (15), which is still 12 cycles ahead
+  // of look_start and 16 ahead of the next slot's decision.
   logic [7:0] tag_early;
   logic [7:0] tag_late;
-  logic       keep_early;
-  logic       keep_late;
+  logic       keep_held;
 
   always_ff @(posedge clk) begin
     if (in_start) begin
       tag_early <= in_tag;
-      keep_early <= in_keep;
+    end
+    if (in_end) begin
+      keep_held <= in_keep;
     end
     if (stage2_start[0]) begin
       tag_late <= tag_early;
-      keep_late <= keep_early;
     end
     if (look_start) begin
       out_tag <= tag_late;
-      out_keep <= keep_late;
+      out_keep <= keep_held;
     end
   end
 
