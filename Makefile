@@ -50,7 +50,7 @@ config_section = awk -v want=' $(1) ' '/^\# [A-Z]+$$/ { on = index(want, " " sub
 
 define write_key
 	@mkdir -p $(STAMPS)
-	@{ $(if $(2),cat $(2);) sha256sum $(1); $(call config_section,COMMON $(3)); echo '$(DONT_USE_CELLS)'; } > $@.new
+	@{ $(if $(2),cat $(2);) $(if $(1),sha256sum $(1);) $(call config_section,COMMON $(3)); echo '$(DONT_USE_CELLS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -71,7 +71,19 @@ $(STAMPS)/pdn.key: $(STAMPS)/floorplan.done FORCE
 	$(call write_key,flow/setup.tcl flow/pdn.tcl,$<,POWER)
 
 $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
-	$(call write_key,flow/setup.tcl flow/place.tcl,$<,PLACEMENT)
+	$(call write_key,flow/setup.tcl flow/scan_stitch.tcl flow/place.tcl,$<,PLACEMENT)
+
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	$(call write_key,flow/clock.tcl $(SDC_FILES),$<,CLOCK)
+
+$(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
+	$(call write_key,,$<,ROUTING)
+
+$(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
+	$(call write_key,,$<,ROUTING)
+
+$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+	$(call write_key,flow/final.tcl,$<,FINISHING)
 
 $(STAMPS)/place_check.key: $(STAMPS)/place.done FORCE
 	$(call write_key,flow/setup.tcl flow/check_place.tcl $(SDC_FILES) $(wildcard constraints/*.sdc) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml),$<,)
@@ -98,31 +110,71 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) do-place
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(ORFS) do-4_1_cts do-4_cts
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.key
+	$(ORFS) do-5_1_grt
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key
+	$(ORFS) do-finish do-gds
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
 # PLACEMENT CHECKS
 # The placed design must be fully constrained, legal and supplied, and its
 # constraints must pass the early sign-off run.
-$(STAMPS)/place_check.done: $(STAMPS)/place_check.key $(OBJECTS)/vars.sh
+$(STAMPS)/place_check.done: $(STAMPS)/place_check.key | vars
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/check_place.tcl 2>&1 | tee $(LOGS)/3_check.log
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(FLOW_BUILD)/early 2>&1 | tee $(LOGS)/3_early.log
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
-$(OBJECTS)/vars.sh: $(STAMPS)/synth.key
+vars:
 	$(ORFS) vars
 
 # TARGETS
-.PHONY: synth floorplan place report picture elapsed clean FORCE
+.PHONY: synth floorplan place cts grt route final signoff report congestion picture vars elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
+	python3 flow/synth_summary.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_summary.txt
 
 floorplan: $(STAMPS)/pdn.done
 
 place: $(STAMPS)/place_check.done
 
-report: $(STAMPS)/place.done $(OBJECTS)/vars.sh
+cts: $(STAMPS)/cts.done
+
+grt: $(STAMPS)/grt.done
+
+route: $(STAMPS)/route.done
+
+final: $(STAMPS)/final.done
+
+signoff: $(STAMPS)/final.done
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log
+
+# Reports and pictures read the saved databases as they are, and build
+# nothing.
+report: vars
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/report_place.tcl 2>&1 | tee $(LOGS)/3_report.log
 
-picture: $(STAMPS)/place.done $(OBJECTS)/vars.sh
-	$(ORFS_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(CURDIR)/flow/picture.tcl 2>&1 | tee $(LOGS)/3_picture.log
+congestion: vars
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/congestion.tcl 2>&1 | tee $(LOGS)/3_congestion.log
+
+# Pictures of a stage, by unit and of the power grid
+PICTURE_STAGE ?= 3_place
+
+picture:
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(OBJECTS)/$(PICTURE_STAGE).boxes \
+	  $(OPENROAD) flow/picture.tcl
+	klayout -zz -rd boxes=$(OBJECTS)/$(PICTURE_STAGE).boxes -rd image=$(REPORTS)/$(PICTURE_STAGE).png -r flow/picture.py
+	klayout -zz -rd boxes=$(OBJECTS)/$(PICTURE_STAGE).boxes -rd image=$(REPORTS)/$(PICTURE_STAGE)_grid.png \
+	  -rd mode=grid -r flow/picture.py
 
 elapsed:
 	$(ORFS) elapsed

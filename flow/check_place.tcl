@@ -6,7 +6,10 @@ source $::env(FLOW_DIR)/setup.tcl
 # matched nothing.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+if {![info exists ::env(CHECK_ODB)]} {
+  set ::env(CHECK_ODB) $::env(RESULTS_DIR)/3_place.odb
+}
+read_db $::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set failures {}
@@ -28,7 +31,11 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 
-with_output_to_variable setup_messages { check_setup -verbose }
+# Port delays are left to the early sign-off run, which also knows the
+# inputs that case analysis holds.
+with_output_to_variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
 puts $setup_messages
 foreach line [split $setup_messages "\n"] {
   if {[regexp {^Warning: (.*)} $line -> problem]} {

@@ -57,4 +57,14 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# CLOCK
+# Timing repair moves to POST_CTS_TCL, after the SDC is read on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -28,8 +28,28 @@ puts $report [format "%8s  %-64s %-64s %s" slack startpoint endpoint clock]
 foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
   puts $report [format "%8.1f  %-64s %-64s %s" {*}$row]
 }
+puts $report ""
+
+# WORST SLACK BY UNIT
+# The unit is the first level of the endpoint's name.
+set worst [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 20000 \
+    -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {![regexp {^([^./]+)[./]} $endpoint -> unit]} {
+    set unit ports
+  }
+  set slack [get_property $path slack]
+  if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+    dict set worst $unit [list $slack $endpoint]
+  }
+}
+puts $report [format "%-16s %8s  %s" unit slack endpoint]
+foreach unit [lsort [dict keys $worst]] {
+  puts $report [format "%-16s %8.1f  %s" $unit {*}[dict get $worst $unit]]
+}
 close $report
 
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \
-  > $::env(REPORTS_DIR)/3_timing_paths.txt
+report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 \
+  -fields {slew cap fanout} > $::env(REPORTS_DIR)/3_timing_paths.txt
 report_design_area

@@ -1,3 +1,7 @@
+# SIZED FLOORPLAN
+# The starting utilization is judged on the floorplan as sized, before the swap.
+write_db $::env(RESULTS_DIR)/2_1_floorplan_sized.odb
+
 # SCAN FLOPS
 # Every DFFHQNx* becomes the SDFHx* of the same drive and flavour. Both have
 # only QN, so the functional value at QN is unchanged. scan_replace does not
