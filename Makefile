@@ -74,7 +74,7 @@ $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
 	$(call write_key,flow/setup.tcl flow/scan_stitch.tcl flow/place.tcl,$<,PLACEMENT)
 
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
-	$(call write_key,flow/clock.tcl $(SDC_FILES),$<,CLOCK)
+	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl $(SDC_FILES),$<,CLOCK)
 
 $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
 	$(call write_key,,$<,ROUTING)

@@ -61,9 +61,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # CLOCK
-# Timing repair moves to POST_CTS_TCL, after the SDC is read on the built tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+
+# Timing repair moves to POST_CTS_TCL, after the SDC is read on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # FINISHING
