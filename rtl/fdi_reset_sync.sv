@@ -6,16 +6,18 @@ module fdi_reset_sync (
   output logic rst_sync_n
 );
 
-  logic stage1;
+  // The first stage holds the level inverted. The kit's flops have only an
+  // inverted output, so this joins the two stages with no gate between them.
+  logic stage1_n;
   logic stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
+      stage1_n <= 1'b1;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stage1_n <= 1'b0;
+      stage2 <= ~stage1_n;
     end
   end
 

@@ -5,12 +5,14 @@ module fdi_sync (
   output logic q
 );
 
-  logic stage1;
+  // The first stage holds the level inverted. The kit's flops have only an
+  // inverted output, so this joins the two stages with no gate between them.
+  logic stage1_n;
   logic stage2;
 
   always_ff @(posedge clk) begin
-    stage1 <= d;
-    stage2 <= stage1;
+    stage1_n <= ~d;
+    stage2 <= ~stage1_n;
   end
 
   assign q = stage2;
