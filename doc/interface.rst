@@ -191,8 +191,9 @@ ignore writes.
      - 0
 
 Every access completes with ``apb_pslverr`` and no effect when its address
-is not in the table, when it writes ``FRAME`` or ``ID``, or when it writes an
-offset above 30. An error read returns zero.
+is not in the table, when it writes ``FRAME`` or ``ID``, or when it writes 31
+to an offset field (bits above [4:0] are ignored, as everywhere). An error
+read returns zero.
 
 A status bit is set by its event and cleared by writing 1 to it. An event in
 the cycle of the clearing write wins.
@@ -238,7 +239,7 @@ Collisions and special cases
        repeated or skipped
    * - offset lowered in mid-traffic
      - the stream catches up with frames back to back; no frame is skipped
-   * - offset above 30 written
+   * - offset field written with 31
      - ``apb_pslverr``, register unchanged
    * - stream stalled until frame m + 32 reaches the router (about
        16 × (31 − offset) cycles)
@@ -262,21 +263,24 @@ Collisions and special cases
    * - ``CTRL.enable`` set again
      - the framer hunts; the first frame has a zero overlap; numbers go on
        from the last whole frame
-   * - APB access during the core reset, or within three ``pclk`` edges after
-       it
-     - ``apb_pslverr``, no effect
+   * - APB access during the core reset
+     - ``apb_pslverr``, no effect; see Reset lengths for the edges around it
    * - APB access while ``presetn`` or its synchronizer holds the APB side in
        reset
-     - ``apb_pready`` stays low; the access completes after the reset
+     - ``apb_pready`` stays low; an access that the master starts after
+       ``presetn`` rises completes once the APB side is out of reset (the
+       master is reset by ``presetn`` too, so it never carries a transfer
+       through the reset)
    * - core reset during an APB transfer
-     - the transfer completes with ``apb_pslverr``; a write takes effect once
-       or not at all and is undone by the core reset in either case
+     - ``apb_pslverr`` if the APB side sees the reset before the core's
+       acknowledge, else a normal completion; a write takes effect once or not
+       at all, and the core reset clears it in either case
    * - APB reset during an APB transfer
      - a write takes effect once or not at all; never twice
    * - core reset during traffic
-     - every ``sub{s}_valid`` falls in the cycle after the reset reaches the
-       core; frames in flight are lost; the configuration returns to reset
-       values; the pass-through is not disturbed
+     - every ``sub{s}_valid`` is low from the second ``clk`` edge after
+       ``rst_n`` falls; frames in flight are lost; the configuration returns
+       to reset values; the pass-through is not disturbed
 
 Reset lengths
 -------------
@@ -289,14 +293,40 @@ Reset lengths
      - first access after it
    * - ``rst_n``
      - 40 ns
-     - an APB access to any register completes normally from the fourth
-       ``pclk`` edge after ``rst_n`` rises; converter beats are taken from the
-       third ``clk`` edge after it
+     - the APB side sees the reset at the second or third ``pclk`` edge after
+       ``rst_n`` falls; an access whose setup edge is the first or second
+       ``pclk`` edge after ``rst_n`` rises completes with ``apb_pslverr``, one
+       at the third edge may go either way, and one from the fourth edge on
+       completes normally
    * - ``presetn``
      - 40 ns
      - an APB access that starts in the first ``pclk`` cycle after
        ``presetn`` rises waits with ``apb_pready`` low until the APB side is
        out of reset, then completes normally
+
+APB timing
+----------
+
+Counted in ``pclk`` cycles from the setup edge to the edge that samples
+``apb_pready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - cycles
+   * - register access, error decodes and map reads included
+     - 5
+   * - map write (applied between frames, up to 16 ``clk`` cycles)
+     - 5 or 6
+   * - access whose setup follows a completion at once
+     - 6
+   * - refused while the core is seen in reset
+     - 2
+   * - setup in the first cycle after ``presetn`` rises
+     - 6
+   * - longest, with resets at any time
+     - 11
 
 Streams
 -------
@@ -306,3 +336,9 @@ A stream word is presented with ``sub{s}_valid`` and holds ``sub{s}_data``,
 clock edge. With ready held high a frame takes eight consecutive cycles, and
 frames can follow back to back. Tags increase by one from frame to frame
 except after an overflow, where the stream jumps to the oldest whole frame.
+
+For a frame whose last beat is captured at edge 0, its first bins are in the
+lane broadcast register at edge 16 (this is when it reaches the router and
+clears its slot), W advances to it at edge 33, and a stream with offset 0 and
+ready high presents word 0 at edge 36. A stream that waits for a frame to
+become old enough compares with its current offset in every cycle.

@@ -223,7 +223,8 @@ one edge return unknown data, which the design never does.
 reset state into ``pclk``. ``fdi_regs`` on ``clk`` performs the access, holds
 ``rsp_rdata`` and ``rsp_err`` and raises ``ack`` (level) until it sees ``req``
 low. It also holds ``CTRL``, ``STATUS``, ``FRAME`` and the offsets, and drives
-the map port of the router.
+the map port of the router. Its ``core_ready`` flop, a delayed copy of
+``core_rst_n``, is the core reset state that crosses into ``pclk``.
 
 ``fdi_tx_pipe`` and the wrappers
 --------------------------------
