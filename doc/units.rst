@@ -32,6 +32,11 @@ A converter word and a framer word pack sample l as I in [16l+7:16l] and Q in
      - out
      - 1, 64
      - registered copies; ``beat_valid`` is cleared by ``core_rst_n``
+   * - ``beat_first``
+     - out
+     - 1
+     - a beat that follows a cycle without a beat, kept here so that the
+       framer can stay gated while it is idle
 
 ``fdi_framer``
 --------------
@@ -62,7 +67,8 @@ A converter word and a framer word pack sample l as I in [16l+7:16l] and Q in
    * - ``slot_end``, ``slot_keep``
      - out
      - 1, 1
-     - slot cycle 15, and whether the frame is whole
+     - slot cycle 15, and whether the frame is whole (final only with
+       ``slot_end``)
    * - ``slot_data``
      - out
      - 64

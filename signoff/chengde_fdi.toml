@@ -78,6 +78,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave takes each transfer at its setup edge and completes it in a later access cycle, so the access phase needs no decode of apb_penable"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
