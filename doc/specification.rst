@@ -478,10 +478,11 @@ is reset.
 Core reset alone
    The framer, FFT control, router control, map (all entries invalid), read
    controllers, offsets, enables and status are cleared, and every
-   ``sub{s}_valid`` is low. The written-half record is not reset, because a
-   stream reads only frames that completed after its enable, and each of them
-   cleared its slot's bits when it reached the router. An APB access during the core reset completes
-   with ``apb_pslverr`` and has no effect. The APB side sees the core reset
+   ``sub{s}_valid`` and ``sub{s}_last`` is low. The written-half record is
+   not reset, because a stream reads only frames that completed after its
+   enable, and each of them cleared its slot's bits when it reached the
+   router. An APB access during the core reset completes with
+   ``apb_pslverr`` and has no effect. The APB side sees the core reset
    through a synchronizer and treats the core as in reset until three
    ``pclk`` edges after the core's own reset has ended. The pass-through is
    not reset.

@@ -359,11 +359,22 @@ module fdi_bank #(
     end
   end
 
+  // The last flag is a control output, so unlike the data it is reset
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sub_last <= 1'b0;
+    end else if (from_store) begin
+      sub_last <= store[store_read][64];
+    end else if (bypass) begin
+      sub_last <= arriving[64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_store) begin
-      {sub_last, sub_tag, sub_data} <= store[store_read];
+      {sub_tag, sub_data} <= store[store_read][63:0];
     end else if (bypass) begin
-      {sub_last, sub_tag, sub_data} <= arriving;
+      {sub_tag, sub_data} <= arriving[63:0];
     end
     if (capture_valid) begin
       store[store_write] <= arriving;
