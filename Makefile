@@ -73,7 +73,7 @@ $(STAMPS)/pdn.key: $(STAMPS)/floorplan.done FORCE
 $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
 	$(call write_key,flow/setup.tcl flow/scan_stitch.tcl flow/place.tcl,$<,PLACEMENT)
 
-$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+$(STAMPS)/cts.key: $(STAMPS)/place_check.done FORCE
 	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl $(SDC_FILES),$<,CLOCK)
 
 $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
@@ -160,8 +160,11 @@ signoff: $(STAMPS)/final.done
 
 # Reports and pictures read the saved databases as they are, and build
 # nothing.
+REPORT_STAGE ?= 3_place
+
 report: vars
-	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/report_place.tcl 2>&1 | tee $(LOGS)/3_report.log
+	$(ORFS_ENV) REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) $(CURDIR)/flow/report_timing.tcl 2>&1 \
+	  | tee $(LOGS)/$(REPORT_STAGE)_report.log
 
 congestion: vars
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/congestion.tcl 2>&1 | tee $(LOGS)/3_congestion.log

@@ -1,8 +1,18 @@
+# Timing of a saved stage at both corners: REPORT_STAGE is 3_place, 4_cts
+# or 5_1_grt.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb $stage.sdc
+if {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 
-set report [open $::env(REPORTS_DIR)/3_timing.txt w]
+set report [open $::env(REPORTS_DIR)/${stage}_timing.txt w]
 
 # SUMMARY
 # The scene commands answer in seconds.
@@ -31,13 +41,15 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
 puts $report ""
 
 # WORST SLACK BY UNIT
-# The unit is the first level of the endpoint's name.
+# The unit is the first level of the endpoint's name, top for unnamed flops.
 set worst [dict create]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 20000 \
     -endpoint_path_count 1] {
   set endpoint [get_full_name [get_property $path endpoint]]
-  if {![regexp {^([^./]+)[./]} $endpoint -> unit]} {
+  if {![string match */* $endpoint]} {
     set unit ports
+  } elseif {![regexp {^([^./]+)\.} $endpoint -> unit]} {
+    set unit top
   }
   set slack [get_property $path slack]
   if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
@@ -51,5 +63,11 @@ foreach unit [lsort [dict keys $worst]] {
 close $report
 
 report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 \
-  -fields {slew cap fanout} > $::env(REPORTS_DIR)/3_timing_paths.txt
+  -fields {slew cap fanout} > $::env(REPORTS_DIR)/${stage}_timing_paths.txt
+report_checks -path_delay min -scenes fast -path_group clk -group_path_count 3 \
+  -fields {slew cap fanout} >> $::env(REPORTS_DIR)/${stage}_timing_paths.txt
+if {$stage ne "3_place"} {
+  report_clock_skew -scenes slow > $::env(REPORTS_DIR)/${stage}_skew.txt
+  report_clock_skew -scenes fast >> $::env(REPORTS_DIR)/${stage}_skew.txt
+}
 report_design_area
