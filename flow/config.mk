@@ -8,13 +8,14 @@ DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+
 export FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
 
 # The flow leaves scan_en and test_mode free, so that shift paths get hold
 # repair as well.
 export SDC_TEST_PINS_FREE = 1
-export SYNTH_HDL_FRONTEND = slang
 
 # LVT comes first, so it gives the flops, ties and clock buffers
 export ASAP7_USE_VT = LVT SLVT
@@ -47,7 +48,6 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
