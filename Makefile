@@ -186,3 +186,5 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 FORCE:
+
+include ci.mk
