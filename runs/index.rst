@@ -1,0 +1,46 @@
+Chengde-FDI runs
+================
+
+Every run below is of the full design (``FFT_POINTS`` = 64, eight SRAMs).
+Timing is at SS 0.63 V 100 C for setup and at FF for hold, in ``func``, with
+5% OCV and the 30 ps setup uncertainty. A dash means that the stage did not
+give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um²)
+   * - :doc:`synth-1`
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58,092
+     - 7,861
+   * - :doc:`place-1`
+     - global and detailed placement
+     - +166.6
+     - 0
+     - −14.9 (before the tree)
+     - 0
+     - 
+     - 54,775
+     - 8,559
+
+Records
+-------
+
+.. toctree::
+
+   synth-1
+   place-1
