@@ -580,3 +580,84 @@ Crossings
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` at 1 ns,
 so that the held data is stable at the far side before the synchronized
 request or acknowledge can use it.
+
+Floorplan
+---------
+
+The block is laid out along its data flow: samples enter at the south, the
+FFT works its way north, the lanes are broadcast across the middle, and the
+SRAMs with the stream ports sit along the north edge. The pass-through runs
+along the west and east ends and over the SRAM row, clear of the path from
+the FFT to the banks.
+
+Size
+~~~~
+
+The core is sized from the synthesized netlist as (cell area + SRAM area) /
+0.52 at a width to height ratio of 1.6, with the long side west to east. With
+7,755 um² of cells and eight SRAMs of 8.36 x 33.6 um (2,247 um²) this gives a
+core of 175.4 x 110.2 um inside a 2.16 um margin, a die of 179.8 x 114.5 um
+(run place-1 in runs/). The scan swap that follows adds 775 um², which puts
+the placed utilization at 56%.
+
+SRAM band
+~~~~~~~~~
+
+The eight SRAMs stand in four mirrored pairs flush with the north core edge,
+one pair per subcarrier. In each pair the west SRAM is flipped (MY) and the
+east one is not (R0), so that both pin edges face the channel between them.
+The band must hold 4 x (2 x 8.36 um + a channel of at least 15 um), plus the
+gaps between pairs and a column of about 8 um at each end for a pass-through
+stage, which is about 145 um. The 175.4 um core leaves channels of 21.5 um.
+Each channel holds its subcarrier's bank write registers, the read capture
+flops and, at its north end under the stream pins, the output buffer. The
+strip below the SRAM row holds the lane selects and read controllers. The
+first placement showed that it needs about 20 um rather than 10.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - placement
+   * - south
+     - ``conv_valid``, ``conv_data``, ``scan_en``, ``test_mode``, ``scan_in``
+     - converter over 32 um at the centre, on M5; scan inputs on M7 stripes
+   * - north
+     - ``sub{s}_*``, ``scan_out``
+     - each stream above its own channel, on M5; scan outputs on M7 above
+       their inputs
+   * - west
+     - ``tx_in``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``
+     - ``tx_in`` bits in M4 and M6 pairs over 55 um from the north core edge;
+       clocks and resets just below, APB below them
+   * - east
+     - ``tx_out``
+     - M4 and M6 pairs at the same heights as ``tx_in``
+
+The 320 pass-through bits need 160 pin pairs. At one M4 and one M6 pin per
+bit on pitches of 0.144 um and 0.192 um in 55 um, the pins fill under
+60% of the slots, and each bit crosses the block on one straight pair of
+tracks over and just below the SRAMs.
+
+Power grid
+~~~~~~~~~~
+
+The standard cells are fed by M1 and M2 rails, M5 straps and M6 straps, and
+an M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch carries the supplies,
+with the block pins on M9. There are no M6 straps over the SRAM band, which
+leaves M6 to the pass-through. The SRAMs' M4 supply pins are reached by M5
+straps over each macro, joined to M8 by via stacks no more than 10.8 um apart.
+Signals route on M2 to M7.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the west edge below the pass-through pins, and the tree
+builder balances it to every register and to the clock gates. Its wires are
+estimated with the M5 resistance. The SRAM clock pins hang on the gated
+branches of their banks. The port registers (converter, pass-through and
+stream output buffers) sit on ungated branches.
