@@ -638,10 +638,11 @@ Pins
      - ``tx_out``
      - M4 and M6 pairs at the same heights as ``tx_in``
 
-The 320 pass-through bits need 160 pin pairs. At one M4 and one M6 pin per
-bit on pitches of 0.144 um and 0.192 um in 55 um, the pins fill under
-60% of the slots, and each bit crosses the block on one straight pair of
-tracks over and just below the SRAMs.
+The 320 pass-through bits stand at 160 heights, two bits at each, one on M4
+and one on M6. In 55 um that is a slot of 0.34 um, seven M4 tracks (0.048 um
+pitch) and five M6 tracks (0.064 um pitch), so the pins take under a fifth of
+the tracks. ``tx_out[i]`` faces ``tx_in[i]``, and each bit crosses the block on
+one straight track over and just below the SRAMs.
 
 Power grid
 ~~~~~~~~~~
