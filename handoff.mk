@@ -1,0 +1,19 @@
+# HAND-OFF VIEWS
+# The top level gets the GDS, an abstract LEF, a Liberty view per corner, the
+# scan-inserted netlist, the parasitics and the constraints. Each Liberty view
+# is written in a session with its corner alone, because with both loaded the
+# fast view takes the slow clock-to-output. The views are written without the
+# port driving cell, which write_timing_model would count into every arc.
+VIEWS := build/views
+
+.PHONY: views
+
+views: $(STAMPS)/final.done
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  SDC_NO_DRIVERS=1 $(ORFS) CORNERS=$$corner do-generate_abstract; \
+	  cp $(RESULTS)/chengde_fdi_$$corner.lib $(VIEWS)/; \
+	done
+	cp $(RESULTS)/chengde_fdi.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
+	cp $(RESULTS)/6_final.spef $(VIEWS)/chengde_fdi.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/
