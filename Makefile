@@ -40,6 +40,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SDC_FILES = $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))common.sdc)
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDE_DIRS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+RTL_INCLUDE_FILES = $(sort $(foreach dir,$(RTL_INCLUDE_DIRS),$(wildcard $(dir)/*.sv $(dir)/*.svh $(dir)/*.v $(dir)/*.vh)))
 
 # STAGE KEYS
 # A key holds the contents of a stage's inputs: files, the stage's own
@@ -61,8 +63,11 @@ $(TOOLS_KEY): FORCE
 	@{ yosys -V; openroad -version; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# Synthesis reads only the file list and include folders of design.json, so
+# its key holds those files by name and content, never design.json itself. A
+# change to the bench entry then reruns nothing.
 $(STAMPS)/synth.key: FORCE | $(TOOLS_KEY)
-	$(call write_key,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) flow/flow.sdc flow/synth.tcl,$(TOOLS_KEY),SYNTHESIS)
+	$(call write_key,$(RTL_FILES) $(RTL_INCLUDE_FILES) $(SDC_FILES) flow/flow.sdc flow/synth.tcl,$(TOOLS_KEY),SYNTHESIS)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
 	$(call write_key,flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl,$<,FLOORPLAN)
