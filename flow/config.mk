@@ -66,7 +66,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # Timing repair moves to POST_CTS_TCL, after the SDC is read on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# The stock metrics report times both corners again at every stage, about a
+# minute and a half here. make report reads the saved stages instead.
+export SKIP_REPORT_METRICS = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

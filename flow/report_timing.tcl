@@ -1,11 +1,19 @@
-# Timing of a saved stage at both corners: REPORT_STAGE is 3_place, 4_cts
-# or 5_1_grt.
+# Timing of a saved stage at both corners: REPORT_STAGE is 3_place, 4_cts,
+# 5_1_grt or 6_final. The final stage is timed on its extracted parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/setup.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-if {$stage eq "5_1_grt"} {
+if {$stage eq "6_final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {
+  if {$stage ne "3_place"} {
+    set_wire_rc -clock -layer M5
+  }
   estimate_parasitics -placement
 }
 if {$stage ne "3_place"} {
@@ -24,6 +32,50 @@ foreach corner {slow fast} {
   }
 }
 puts $report ""
+
+# CELLS
+# Fill, decap, taps and end caps are physical only and counted apart.
+set cells 0
+set physical 0
+set hold_buffers 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]] \
+      || [string match {TAPCELL*} [$master getName]] || [$master getType] eq "CORE_SPACER"} {
+    incr physical
+    continue
+  }
+  incr cells
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+  set area [expr {$area + [fdi::microns [$master getWidth]] * [fdi::microns [$master getHeight]]}]
+}
+puts $report [format "cells %d (hold buffers %d), physical only %d, cell area %.1f um2" \
+  $cells $hold_buffers $physical $area]
+puts $report ""
+
+# CLOCK LATENCY
+# Register clock pins, SRAMs included, midway between early and late
+if {$stage ne "3_place"} {
+  source /opt/signoff/sdc.tcl
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {1e12 * $time}]
+      }
+    }
+    dict for {corner values} $times {
+      set values [lsort -real $values]
+      puts $report [format "%-5s %-5s latency min %6.1f mean %6.1f max %6.1f ps, spread %6.1f ps, %d pins" \
+        $clock $corner [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] [llength $values]]
+    }
+  }
+  puts $report ""
+}
 
 # WORST PATHS AT SS
 set rows {}
