@@ -681,7 +681,7 @@ module fdi_apb_tb;
     int guard;
     guard = 0;
     @(negedge clk);
-    while (!(early ? u_bridge.u_req.stage1 && !req_sync && !ack : u_regs.perform) && guard < 200) begin
+    while (!(early ? !u_bridge.u_req.stage1_n && !req_sync && !ack : u_regs.perform) && guard < 200) begin
       @(negedge clk);
       guard++;
     end
