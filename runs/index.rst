@@ -37,6 +37,16 @@ give the figure.
      - 54,775
      - 8,559
 
+   * - :doc:`route-1`
+     - clock tree and global route
+     - +92.1
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 64,643
+     - 11,709
+
 Records
 -------
 
@@ -44,3 +54,4 @@ Records
 
    synth-1
    place-1
+   route-1
