@@ -303,9 +303,10 @@ def framer(stream, enable=True, sequence=0):
             if offset < 15:
                 expected = offset % 4 != 3
                 if valid != expected:
-                    # samples from the offending cycle on are zero
+                    # slot cycles from the offending cycle on carry zeros
                     errors.append(cycle)
-                    group.samples.extend([(0, 0)] * (FFT_POINTS - len(group.samples)))
+                    sent = group.samples[:LANES * offset]
+                    group.samples = sent + [(0, 0)] * (FFT_POINTS - len(sent))
                     group.kept = False
                     group.sequence = sequence
                     frames.append(group)

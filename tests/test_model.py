@@ -217,8 +217,9 @@ def test_framer_cadence_error():
 
     cancelled = frames[2]
     assert cancelled.samples[:16] == samples[80:96]
-    assert cancelled.samples[16:36] == samples[96:116]
-    assert cancelled.samples[36:] == [(0, 0)] * 28
+    # slot cycles 0 to 5 went out before the error: the overlap and beats 0, 1
+    assert cancelled.samples[16:24] == samples[96:104]
+    assert cancelled.samples[24:] == [(0, 0)] * 40
 
     after = frames[3]
     assert after.start == 48 and not after.carried
