@@ -84,6 +84,16 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB slave takes each transfer at its setup edge and completes it in a later access cycle, so the access phase needs no decode of apb_penable"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "no register has a writable bit above bit 8 (CTRL and STATUS [7:0], OFFSET [4:0], MAP [8:0]), so write data bits 31 to 9 are never read"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are decoded on word addresses and address bits 1 and 0 are ignored, as the register map states"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
