@@ -94,6 +94,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are decoded on word addresses and address bits 1 and 0 are ignored, as the register map states"
 
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[9]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "the registers are 32 bits wide, and no register has a readable bit 9 or a bit above 10 (ID is 0x440), so these read data bits are always zero"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
