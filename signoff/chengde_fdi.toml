@@ -1,6 +1,10 @@
 include = "signoff/chengde_fdi.limits.toml"
 design = "design.json"
 
+# The flat block has about 65,000 cells after routing, so every tool gets
+# three times its usual time.
+patience = 3
+
 [vars]
 results = "build/flow/results/asap7/chengde_fdi/base"
 
