@@ -78,7 +78,9 @@ $(STAMPS)/pdn.key: $(STAMPS)/floorplan.done FORCE
 $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
 	$(call write_key,flow/setup.tcl flow/scan_stitch.tcl flow/place.tcl,$<,PLACEMENT)
 
-$(STAMPS)/cts.key: $(STAMPS)/place_check.done FORCE
+# The placement checks gate the clock step but are no input of it, so that
+# an edit of the sign-off configuration reruns the checks alone.
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE | $(STAMPS)/place_check.done
 	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl $(SDC_FILES),$<,CLOCK)
 
 $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
