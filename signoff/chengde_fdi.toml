@@ -138,4 +138,4 @@ reason = "test_mode holds both synchronized resets released in shift, so the res
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
