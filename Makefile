@@ -195,3 +195,4 @@ clean:
 FORCE:
 
 include ci.mk
+include handoff.mk

@@ -17,3 +17,16 @@ views: $(STAMPS)/final.done
 	cp $(RESULTS)/chengde_fdi.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
 	cp $(RESULTS)/6_final.spef $(VIEWS)/chengde_fdi.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/
+
+# OWN CHECKS ON THE FINAL DESIGN
+.PHONY: own-checks
+
+own-checks: $(STAMPS)/final.done vars
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/stage_balance.tcl > $(LOGS)/6_stage_balance.log 2>&1
+	status=0; \
+	python3 scripts/check_stage_balance.py $(REPORTS)/6_final_paths.txt || status=1; \
+	python3 scripts/check_fanout.py $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/check_slvt.py $(RESULTS)/6_final.odb || status=1; \
+	scripts/scan_flush $(RESULTS)/6_final.odb $(REPORTS)/3_scan_chains.txt || status=1; \
+	scripts/reset_xcheck $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
