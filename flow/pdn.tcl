@@ -31,8 +31,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Cut pitches keep the stacked V6 and V7 arrays and the V8 arrays at the
-# deck's cut spacing, which the default arrays break.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# deck's cut spacing, which the default arrays break. A stack from M5 to M8
+# leaves an M6 and M7 pad as tall as its via array, and across a full M8
+# strap that is 1.54 um against the 0.64 um that M6.W.2 allows, so the
+# arrays are cut to six rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
@@ -42,4 +45,4 @@ define_pdn_grid -name sram -macro -cells $fdi::sram_master -voltage_domains CORE
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
