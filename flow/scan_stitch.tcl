@@ -143,25 +143,24 @@ proc fdi::link {inst net} {
   $si connect $net
 }
 
-# The RTL ties each scan_out low. The tie's load, the port or its buffer,
-# moves to the last flop of the chain and the tie is removed.
+# The RTL ties each scan_out low, which leaves the port unbuffered by the
+# floorplan. The tie is replaced by a buffer in its place, driven by the last
+# flop of the chain, so that every port that switches has a buffer.
 proc fdi::drive_port {port net} {
   lassign [fdi::through_buffers [$port getNet]] tied driver
   if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 951 "[$port getName] is not tied off as the RTL leaves it"
   }
   set tie [$driver getInst]
-  foreach load [$tied getITerms] {
-    if {$load ne $driver} {
-      $load disconnect
-      $load connect $net
-    }
-  }
-  foreach bterm [$tied getBTerms] {
-    $bterm connect $net
-  }
+  lassign [$tie getLocation] x y
   odb::dbInst_destroy $tie
-  odb::dbNet_destroy $tied
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  regsub -all {[\[\]]} [$port getName] {} name
+  set buffer [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tied
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
