@@ -33,6 +33,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Every repair_design of the flow, at the floorplan, placement and global
+# route, fixes slew to 20% below the Liberty limit. Without it the lane
+# broadcast nets, fed by SDFHx1 over half the core, came out 40 ps over the
+# 320 ps limit at SS once extracted.
+export SLEW_MARGIN = 20
+
 # SYNTHESIS
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_ARGS = -noabc
