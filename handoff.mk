@@ -30,3 +30,6 @@ own-checks: $(STAMPS)/final.done vars
 	scripts/scan_flush $(RESULTS)/6_final.odb $(REPORTS)/3_scan_chains.txt || status=1; \
 	scripts/reset_xcheck $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# make -k signoff runs the sign-off command even when an own check misses
+signoff: own-checks

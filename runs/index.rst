@@ -47,6 +47,16 @@ give the figure.
      - 64,643
      - 11,709
 
+   * - :doc:`signoff-1`
+     - detailed route, GDS, full sign-off
+     - +122.5
+     - 0
+     - +1.8
+     - 0
+     - 0 router, 197 deck
+     - 64,635
+     - 9,462
+
 Records
 -------
 
@@ -55,3 +65,4 @@ Records
    synth-1
    place-1
    route-1
+   signoff-1
