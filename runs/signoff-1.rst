@@ -74,6 +74,14 @@ Sign-off
    * - scan flush
      - 16 chains, longest 706 flops, pattern back after each length
 
+A second whole run with the pending list in place and ``--record`` (which
+wrote ``runs/signoff.csv``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN chengde_fdi (not signed off): 25 passed; open: rtl, drc, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The power and drop checks failed in the first full run only because the
 workload was named without its seed. They passed in a run of those two
 checks alone once the name matched the bench's run (``test=workload,seed=1``).
@@ -95,7 +103,8 @@ Misses and their causes
 - **drc**: the via stacks from M8 down to the M5 straps over the SRAMs land
   on M6 shapes wider than 640 nm (167 markers) and leave V7 short of its M7
   enclosure (30 markers).
-- **record**: there was no ``runs/signoff.csv`` yet.
+- **record**: there was no ``runs/signoff.csv`` in the first run; the
+  second run wrote it.
 - **stage balance** (own check): worst slacks per stage span 470.6 ps, from
   the bank port (+189.0 ps) to the router lookup (+659.6 ps). The FFT stages
   and rotators alone span 150.9 ps.
