@@ -5,7 +5,8 @@ The plan was read by reviewers who had only the requirements and the plan,
 and who worked concrete cases through it. A second reading added cases D1 to
 D4. Each row gives the failing case, its severity, the fix now in
 :doc:`specification`, and the bench run or flow run that covers it. Bench
-runs are named by their plusargs.
+runs are named by their ``+test`` plusarg. Every run named here passes on the
+RTL and on both netlists (run signoff-1 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ runs are named by their plusargs.
      - high
      - The tag comes from the read controller. Halves that were not written
        for the frame read as zero (written-half record, see D2).
-     - bench ``test=partial_map``; four-state reset simulation
+     - bench ``test=partial``; four-state reset simulation
    * - R3
      - With the offset raised from 0 to 10 after frame 101, one rule gives
        frame 92 again and the other never reaches the delay.
@@ -64,7 +65,7 @@ runs are named by their plusargs.
      - The framer takes the enable at a frame boundary, the gate stays open
        while a frame is in flight, and every FFT stage restarts on the start
        marker.
-     - bench ``test=disable``
+     - bench ``test=enable``
    * - R7
      - An APB reset shortly after the core has written an offset cannot
        undo it, and a toggle handshake replays the last write after a reset.
@@ -122,7 +123,8 @@ runs are named by their plusargs.
      - A started slot always runs 16 cycles, the frame is marked cancelled,
        and the router writes none of its bins. Slots never overlap, and each
        FFT stage restarts its own control when the start marker reaches it.
-     - bench ``test=cadence``
+     - bench ``test=cadence``, which first failed because the FFT took the
+       frame's keep at the slot's first cycle instead of its last
    * - D2
      - Zeroing by the current map shows stale SRAM data in frames buffered
        before a map change, zeroes good bins after an unmapping, and shows old
