@@ -57,6 +57,16 @@ give the figure.
      - 64,635
      - 9,462
 
+   * - :doc:`signoff-2`
+     - second full pass, GDS, full sign-off
+     - +121.0
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 65,592
+     - 9,567
+
 Records
 -------
 
@@ -66,3 +76,4 @@ Records
    place-1
    route-1
    signoff-1
+   signoff-2

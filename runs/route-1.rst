@@ -4,8 +4,8 @@ route-1: clock tree and global route
 The clock tree was built on the checked placement of place-1 (``make cts``),
 the SDC read again with the tree built, and setup and hold repaired at the
 slow and fast corners together. Global routing followed (``make grt``) with a
-second repair. The SRAM clock gates were sized to ICGx4 and every SRAM clock
-pin got a buffer ahead of the tree. ``scan_en`` and ``test_mode`` were taken
+second repair. The SRAM clock gates were sized to ICGx4, and the ``clk`` and
+``pclk`` pins got a BUFx24 each after the tree. ``scan_en`` and ``test_mode`` were taken
 out of hold repair, since case analysis holds them in every mode.
 
 Results
@@ -59,9 +59,11 @@ Diagnosis
 A first tree on an earlier revision needed 10,672 hold buffers. Most were on
 scan-in paths between neighbouring flops and on paths from gated to ungated
 branches, and some on paths from ``scan_en`` and ``test_mode``, which the
-flow had left free. Taking those two pins out of hold repair and giving the
-SRAM clocks their own buffered pins brought the count to 8,111 and raised SS
-setup from +72.6 to +115.6 ps. The worst setup paths still run from
+flow had left free. Taking those two pins out of hold repair, sizing the SRAM
+clock gates up and buffering the clock pins brought the count to 8,111. The
+SS setup figures of the two trees (+72.6 and +115.6 ps) were read with
+different clock wire models; with the M5 model for both they are +72.6 and
++91.3 ps. The worst setup paths still run from
 ``sub{s}_ready`` to the stream output buffer. The tree's latency spread at
 the registers is 54.5 ps at SS.
 

@@ -12,36 +12,38 @@ an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-The block is **not signed off**. The full design is routed to GDS and the
-whole `signoff` run (run [signoff-1](runs/signoff-1.rst)) passes setup and
-hold in both modes at every corner, the clock checks, LVS, routing, gate-level
-simulation, equivalence, crossings, power and drop. It ends SIGNOFF OPEN
-with the misses listed under Status, each in `signoff/pending`.
+The block is **not signed off**. The full design is routed to GDS, and the
+whole `signoff` run of the current flow (run [signoff-2](runs/signoff-2.rst))
+passes setup and hold in both modes at every corner, the clock checks, DRC,
+LVS, routing, gate-level simulation, equivalence, crossings, power and drop.
+It ends SIGNOFF OPEN on the misses listed under Status, each in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +122.5 ps (func), +481.4 ps (shift) | [signoff-1](runs/signoff-1.rst) |
-| hold at SS and FF | no negative slack | +20.1 ps at SS, +1.8 ps at FF | [signoff-1](runs/signoff-1.rst) |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | [signoff-1](runs/signoff-1.rst) |
-| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; port-register skew 26.5 ps | [signoff-1](runs/signoff-1.rst) |
+| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +121.0 ps (func), +489.8 ps (shift) | [signoff-2](runs/signoff-2.rst) |
+| hold at SS and FF | no negative slack | +11.3 ps at SS, +0.075 ps at FF | [signoff-2](runs/signoff-2.rst) |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | [signoff-2](runs/signoff-2.rst) |
+| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew) passes | [signoff-2](runs/signoff-2.rst) |
 | latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench `test=workload,seed=1` |
 | throughput | one frame every 16 cycles | 16 cycles | bench `test=workload,seed=1` |
-| stage balance | worst paths within 100 ps | **470.6 ps** spread of worst slacks | [signoff-1](runs/signoff-1.rst) |
-| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | **37** at `u_router.bc_pos[4]`; FFT at most 20 | [signoff-1](runs/signoff-1.rst) |
-| SLVT share | at most 32% of cells | 9.5% | [signoff-1](runs/signoff-1.rst) |
+| stage balance | worst paths within 100 ps | **460.2 ps** spread of worst slacks | [signoff-2](runs/signoff-2.rst) |
+| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | **37** at `u_router.bc_pos[4]`; FFT at most 20 | [signoff-2](runs/signoff-2.rst) |
+| SLVT share | at most 32% of cells | 9.4% | [signoff-2](runs/signoff-2.rst) |
 | starting utilization, outline | 52%, about 1.6:1, long side west to east | 51.7%, die 179.8 x 114.5 um (1.57:1) | [place-1](runs/place-1.rst) |
-| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7 used, `signoff` routing passes | [signoff-1](runs/signoff-1.rst) |
-| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.48% (estimate: typical-only SRAM view) | [signoff-1](runs/signoff-1.rst) |
-| size | about 48,000 cells | 56,028 synthesized, 64,635 placed after routing | [synth-1](runs/synth-1.rst) |
+| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7 used, `signoff` routing passes | [signoff-2](runs/signoff-2.rst) |
+| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.52% (estimate: typical-only SRAM view) | [signoff-2](runs/signoff-2.rst) |
+| size | about 48,000 cells | 56,028 synthesized, 65,592 after routing | [synth-1](runs/synth-1.rst), [signoff-2](runs/signoff-2.rst) |
 
 The bench figures come from the `bench` check of the same run. Figures that
 rest on the SRAM's typical-only timing view (derated by 10%) are estimates.
 
 ## Status
 
-RTL freeze: the RTL is frozen as it was implemented in signoff-1. Its outline
+RTL freeze: the RTL is frozen as it was implemented in signoff-1 and
+signoff-2. Its outline
 is a die of 179.766 x 114.480 um (20,580 um²) around a core of
 175.446 x 110.160 um (19,327 um²). Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -51,13 +53,14 @@ Open, each in `signoff/pending`:
 - `rtl`: the flow's synthesis names two register arrays differently from the
   RTL, so the check pairs 440 registers wrongly (equivalence and gate-level
   simulation pass).
-- `electrical`: 24 pins on two lane broadcast nets reach 363.7 ps of slew
-  against 320 ps, and the `scan_out` ports have no driver of their own.
-- `drc`: 197 markers at the via stacks that feed the SRAM straps.
-- Own checks: stage balance (470.6 ps), fanout of two broadcast position
+- `electrical`: up to 29 pins at FF reach 338.1 ps of slew against 320 ps,
+  on nets of about 90 loads behind one placement buffer.
+- Hold at FF passes by only 0.075 ps.
+- Own checks: stage balance (460.2 ps), fanout of two broadcast position
   bits (37 sinks) and `scan_out` unknown in `func` after reset.
-- The run was built stage by stage in the working build folder; a
-  `make signoff` from a clean checkout has not been run yet.
+- signoff-2 was built by `make final` in a build folder of its own; a
+  `make signoff` from a clean checkout has not been run yet, and
+  `signoff/chengde_fdi.toml` names the default build folder.
 
 ## Using the repository
 
