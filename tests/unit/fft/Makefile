@@ -45,7 +45,7 @@ icarus: vectors
 	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/icarus/reset-8.log | tail -1)" = "BENCH PASS" ]; then echo "PASS icarus reset seed 8: $$(grep frames $(BUILD)/icarus/reset-8.log)"; \
 	else echo "FAIL icarus reset seed 8"; grep -m 10 FAIL $(BUILD)/icarus/reset-8.log; exit 1; fi
 
-# Trial synthesis and timing of the FFT alone: synth with abc -D 1000 as in the unit brief,
+# Trial synthesis and timing of the FFT alone: synth with abc -D 1000 for a quick estimate,
 # speed with the flow's delay script
 synth speed: %: %-libraries
 	cd $(BUILD)/$@ && FFT_BUILD=$(BUILD)/$@ $(if $(filter speed,$@),ABC_SPEED=1) yosys -c $(CURDIR)/synth.tcl > synth.log 2>&1 || (tail -20 synth.log; exit 1)
