@@ -163,10 +163,12 @@ its own control when the start marker reaches it with the frame's first data.
      - out
      - 112
      - the four bins
-   * - ``bc_hit``, ``bc_sub``, ``bc_pos``
+   * - ``bc_select``
      - out
-     - 4, 8, 16
-     - per lane: map entry valid, subcarrier, position
+     - 96
+     - select register of write port 2s + k (SRAM k of subcarrier s), 12
+       bits a port: lanes that win the low half [3:0] and the high half
+       [7:4], word [9:8], write [10], conflict [11]
    * - ``done_valid``, ``done_tag``
      - out
      - 1, 8
@@ -182,17 +184,24 @@ Cancelled frames are not broadcast: ``bc_valid`` is low in their cycles.
 ``fdi_bank`` and ``fdi_bank_port``
 ----------------------------------
 
-``fdi_bank`` (parameter ``SUBCARRIER``) holds the two bank ports, the two
+``fdi_bank`` holds the two bank ports, the two
 SRAM wrappers, the written-half record, the read controller, the capture
 flops and the stream output buffer of one subcarrier. It takes the broadcast
 and done signals, ``stream_enable``, its ``offset`` and ``sub_ready``, and
 drives ``sub_valid``, ``sub_data``, ``sub_tag``, ``sub_last`` and the events
 ``conflict`` and ``overflow``.
 
-``fdi_bank_port`` (parameters ``SUBCARRIER`` and ``SRAM_INDEX``) selects the
-lanes whose map entry names its SRAM, resolves collisions and loads the bank
-write register: ``wen``, ``waddr`` (7), ``wdata`` (64) and ``wmask`` (64),
-written to the SRAM at the next edge.
+The router resolves the collisions. Its lookup register keeps, for each lane
+and subcarrier, the lane's request to each of the two SRAMs with the word and
+half of its position. In the broadcast cycle each write port picks the word
+of its lowest requesting lane and the winning lane of each half, and the
+result is registered in ``bc_select`` beside ``bc_data``. This keeps the
+subcarrier compare and the priority out of the cycle that carries the bins
+across the die to the banks.
+
+``fdi_bank_port`` takes its 12-bit select, muxes the winning lanes' bins and
+loads the bank write register: ``wen``, ``waddr`` (7), ``wdata`` (64) and
+``wmask`` (64), written to the SRAM at the next edge.
 
 ``fdi_sram_2p``
 ---------------

@@ -187,9 +187,7 @@ module chengde_fdi #(
   logic         bc_end;
   logic [7:0]   bc_tag;
   logic [111:0] bc_data;
-  logic [3:0]   bc_hit;
-  logic [7:0]   bc_sub;
-  logic [15:0]  bc_pos;
+  logic [95:0]  bc_select;
   logic         done_valid;
   logic [7:0]   done_tag;
 
@@ -215,9 +213,7 @@ module chengde_fdi #(
     .bc_end       (bc_end),
     .bc_tag       (bc_tag),
     .bc_data      (bc_data),
-    .bc_hit       (bc_hit),
-    .bc_sub       (bc_sub),
-    .bc_pos       (bc_pos),
+    .bc_select    (bc_select),
     .done_valid   (done_valid),
     .done_tag     (done_tag),
     .busy         ()
@@ -232,18 +228,14 @@ module chengde_fdi #(
   logic [3:0] conflict;
   logic [3:0] overflow;
 
-  fdi_bank #(
-    .SUBCARRIER (0)
-  ) u_bank0 (
+  fdi_bank u_bank0 (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .bc_start      (bc_start),
     .bc_tag        (bc_tag),
     .bc_data       (bc_data),
-    .bc_hit        (bc_hit),
-    .bc_sub        (bc_sub),
-    .bc_pos        (bc_pos),
+    .bc_select     (bc_select[23:0]),
     .done_valid    (done_valid),
     .done_tag      (done_tag),
     .stream_enable (stream_enable[0]),
@@ -257,18 +249,14 @@ module chengde_fdi #(
     .overflow      (overflow[0])
   );
 
-  fdi_bank #(
-    .SUBCARRIER (1)
-  ) u_bank1 (
+  fdi_bank u_bank1 (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .bc_start      (bc_start),
     .bc_tag        (bc_tag),
     .bc_data       (bc_data),
-    .bc_hit        (bc_hit),
-    .bc_sub        (bc_sub),
-    .bc_pos        (bc_pos),
+    .bc_select     (bc_select[47:24]),
     .done_valid    (done_valid),
     .done_tag      (done_tag),
     .stream_enable (stream_enable[1]),
@@ -282,18 +270,14 @@ module chengde_fdi #(
     .overflow      (overflow[1])
   );
 
-  fdi_bank #(
-    .SUBCARRIER (2)
-  ) u_bank2 (
+  fdi_bank u_bank2 (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .bc_start      (bc_start),
     .bc_tag        (bc_tag),
     .bc_data       (bc_data),
-    .bc_hit        (bc_hit),
-    .bc_sub        (bc_sub),
-    .bc_pos        (bc_pos),
+    .bc_select     (bc_select[71:48]),
     .done_valid    (done_valid),
     .done_tag      (done_tag),
     .stream_enable (stream_enable[2]),
@@ -307,18 +291,14 @@ module chengde_fdi #(
     .overflow      (overflow[2])
   );
 
-  fdi_bank #(
-    .SUBCARRIER (3)
-  ) u_bank3 (
+  fdi_bank u_bank3 (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .bc_start      (bc_start),
     .bc_tag        (bc_tag),
     .bc_data       (bc_data),
-    .bc_hit        (bc_hit),
-    .bc_sub        (bc_sub),
-    .bc_pos        (bc_pos),
+    .bc_select     (bc_select[95:72]),
     .done_valid    (done_valid),
     .done_tag      (done_tag),
     .stream_enable (stream_enable[3]),

@@ -1,7 +1,5 @@
 // Buffers, written-half record, read controller and stream output of one subcarrier.
-module fdi_bank #(
-  parameter int SUBCARRIER = 0
-) (
+module fdi_bank (
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -10,9 +8,7 @@ module fdi_bank #(
   input  logic         bc_start,
   input  logic [7:0]   bc_tag,
   input  logic [111:0] bc_data,
-  input  logic [3:0]   bc_hit,
-  input  logic [7:0]   bc_sub,
-  input  logic [15:0]  bc_pos,
+  input  logic [23:0]  bc_select,     // select registers of the two write ports
   input  logic         done_valid,
   input  logic [7:0]   done_tag,
 
@@ -41,17 +37,12 @@ module fdi_bank #(
   logic [1:0]  port_conflict;
 
   for (genvar sram = 0; sram < 2; sram++) begin : write_port
-    fdi_bank_port #(
-      .SUBCARRIER (SUBCARRIER),
-      .SRAM_INDEX (sram)
-    ) u_port (
+    fdi_bank_port u_port (
       .clk            (clk),
       .core_rst_n     (core_rst_n),
       .slot           (bc_tag[4:0]),
       .bc_data        (bc_data),
-      .bc_hit         (bc_hit),
-      .bc_sub         (bc_sub),
-      .bc_pos         (bc_pos),
+      .select         (bc_select[12*sram +: 12]),
       .wen            (write_enable[sram]),
       .waddr          (write_address[sram]),
       .wdata          (write_data[sram]),
@@ -142,15 +133,21 @@ module fdi_bank #(
       end
     end
 
-    // Not reset: a slot is cleared when its frame reaches the router, and
-    // only frames that completed after a stream's enable are read.
+    // A register of its own for each slot, because synthesis turns an array
+    // into a memory and names its bits differently in each netlist. Not reset:
+    // a slot is cleared when its frame reaches the router, and only frames
+    // that completed after a stream's enable are read.
+    logic [15:0] bits;
+
     always_ff @(posedge clk) begin
       if (clear && clear_slot == 5'(slot)) begin
-        record[slot] <= set;
+        bits <= set;
       end else begin
-        record[slot] <= record[slot] | set;
+        bits <= bits | set;
       end
     end
+
+    assign record[slot] = bits;
   end
 
   // READ CONTROLLER CLOCK

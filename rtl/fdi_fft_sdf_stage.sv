@@ -164,13 +164,29 @@ module fdi_fft_sdf_stage #(
   assign head_i = line_i[DELAY-1] ^ {WIDTH{HEAD_INVERTED}};
   assign head_q = line_q[DELAY-1] ^ {WIDTH{HEAD_INVERTED}};
 
-  always_ff @(posedge clk) begin
-    line_i[0] <= (spread(take_input_i) & x_i) | (spread(take_difference_i) & difference_i) | (spread(take_turned_i) & turned_i);
-    line_q[0] <= (spread(take_input_q) & x_q) | (spread(take_difference_q) & difference_q) | (spread(take_turned_q) & turned_q);
-    for (int k = 1; k < DELAY; k++) begin
-      line_i[k] <= ~line_i[k-1];
-      line_q[k] <= ~line_q[k-1];
+  // A register of its own for each entry, because synthesis turns an array
+  // into a memory and names its bits differently in each netlist
+  for (genvar k = 0; k < DELAY; k++) begin : g_tap
+    logic [WIDTH-1:0] value_i;
+    logic [WIDTH-1:0] value_q;
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge clk) begin
+        value_i <= (spread(take_input_i) & x_i) | (spread(take_difference_i) & difference_i) | (spread(take_turned_i) & turned_i);
+        value_q <= (spread(take_input_q) & x_q) | (spread(take_difference_q) & difference_q) | (spread(take_turned_q) & turned_q);
+      end
+    end else begin : g_shift
+      always_ff @(posedge clk) begin
+        value_i <= ~line_i[k-1];
+        value_q <= ~line_q[k-1];
+      end
     end
+
+    assign line_i[k] = value_i;
+    assign line_q[k] = value_q;
+  end
+
+  always_ff @(posedge clk) begin
     out_i <= (spread(take_head_i) & head_i) | (spread(take_sum_i) & (head_i + x_i));
     out_q <= (spread(take_head_q) & head_q) | (spread(take_sum_q) & (head_q + x_q));
   end

@@ -1,4 +1,4 @@
-// Bin map, lookup one cycle ahead of the FFT output and lane broadcast register.
+// Bin map, lookup one cycle ahead of the FFT output, lane broadcast and write port selects.
 module fdi_router (
   input  logic         clk,
   input  logic         core_rst_n,
@@ -27,9 +27,7 @@ module fdi_router (
   output logic         bc_end,
   output logic [7:0]   bc_tag,
   output logic [111:0] bc_data,
-  output logic [3:0]   bc_hit,
-  output logic [7:0]   bc_sub,
-  output logic [15:0]  bc_pos,
+  output logic [95:0]  bc_select,     // 12 bits a write port, see PORT SELECTS
 
   output logic         done_valid,
   output logic [7:0]   done_tag,
@@ -106,14 +104,17 @@ module fdi_router (
   assign map_rd_data = map_entry[map_rd_index];
 
   // LOOKUP
-  // Each lane keeps its own phase ring and lookup register, so that no select
-  // drives more than a few gates.
-  logic [6:0] lookup [4];
+  // Each lane keeps its own phase ring, and a lookup register for each
+  // subcarrier, so that no register drives more than a few gates. The
+  // register already holds the lane's request to the two SRAMs of its
+  // subcarrier, which takes the subcarrier compare out of the broadcast stage.
+  logic [1:0]  lane_request [4][4];   // [lane][subcarrier], one bit per SRAM
+  logic [1:0]  lane_word [4][4];
+  logic        lane_half [4][4];
   logic [15:0] lane_phase [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : lookup_lane
     (* keep *) logic [15:0] phase;
-    (* keep *) logic [6:0] entry;
     logic [6:0] selected;
 
     // The ring rests on cycle 0 and leaves it on look_start
@@ -135,11 +136,23 @@ module fdi_router (
       end
     end
 
-    always_ff @(posedge pipe_clock) begin
-      entry <= selected;
+    for (genvar sub = 0; sub < 4; sub++) begin : target
+      (* keep *) logic [1:0] request;
+      (* keep *) logic [1:0] word;
+      (* keep *) logic       half;
+
+      always_ff @(posedge pipe_clock) begin
+        request[0] <= selected[6] & (selected[5:4] == 2'(sub)) & ~selected[1];
+        request[1] <= selected[6] & (selected[5:4] == 2'(sub)) & selected[1];
+        word <= selected[3:2];
+        half <= selected[0];
+      end
+
+      assign lane_request[lane][sub] = request;
+      assign lane_word[lane][sub] = word;
+      assign lane_half[lane][sub] = half;
     end
 
-    assign lookup[lane] = entry;
     assign lane_phase[lane] = phase;
   end
 
@@ -163,16 +176,12 @@ module fdi_router (
       bc_valid <= 1'b0;
       bc_start <= 1'b0;
       bc_end <= 1'b0;
-      bc_hit <= '0;
       done_valid <= 1'b0;
     end else begin
       keep_register <= frame_keep;
       bc_valid <= broadcast;
       bc_start <= broadcast & out_start;
       bc_end <= broadcast & out_end;
-      for (int lane = 0; lane < 4; lane++) begin
-        bc_hit[lane] <= broadcast & lookup[lane][6];
-      end
       done_valid <= bc_end;
     end
   end
@@ -180,11 +189,73 @@ module fdi_router (
   always_ff @(posedge pipe_clock) begin
     bc_tag <= frame_tag;
     bc_data <= out_data;
-    for (int lane = 0; lane < 4; lane++) begin
-      bc_sub[2*lane +: 2] <= lookup[lane][5:4];
-      bc_pos[4*lane +: 4] <= lookup[lane][3:0];
-    end
     done_tag <= bc_tag;
+  end
+
+  // PORT SELECTS
+  // Write port 2s + k serves SRAM k of subcarrier s. Its select register holds
+  // the lanes that win the low and the high half ([3:0], [7:4]), the word
+  // [9:8], the write enable [10] and the conflict [11].
+  for (genvar port = 0; port < 8; port++) begin : bc_port
+    logic [3:0] request;
+    logic [1:0] word;
+    logic [3:0] same_word;
+    logic [3:0] low_lanes;
+    logic [3:0] high_lanes;
+    logic [3:0] low_below;
+    logic [3:0] high_below;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_request_bit
+      assign request[lane] = lane_request[lane][port/2][port%2];
+    end
+
+    // The lowest requesting lane chooses the word
+    always_comb begin
+      word = lane_word[3][port/2];
+      if (request[2]) begin
+        word = lane_word[2][port/2];
+      end
+      if (request[1]) begin
+        word = lane_word[1][port/2];
+      end
+      if (request[0]) begin
+        word = lane_word[0][port/2];
+      end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : half_merge
+      assign same_word[lane] = request[lane] & (lane_word[lane][port/2] == word);
+      assign low_lanes[lane] = same_word[lane] & ~lane_half[lane][port/2];
+      assign high_lanes[lane] = same_word[lane] & lane_half[lane][port/2];
+    end
+
+    // A lower lane wins a half that two lanes ask for
+    assign low_below = {|low_lanes[2:0], |low_lanes[1:0], low_lanes[0], 1'b0};
+    assign high_below = {|high_lanes[2:0], |high_lanes[1:0], high_lanes[0], 1'b0};
+
+    (* keep *) logic [3:0] low;
+    (* keep *) logic [3:0] high;
+    logic [1:0] select_word;
+    logic       write;
+    logic       conflict;
+
+    always_ff @(posedge pipe_clock) begin
+      if (!core_rst_n) begin
+        write <= 1'b0;
+        conflict <= 1'b0;
+      end else begin
+        write <= broadcast & (|request);
+        conflict <= broadcast & (|(request & ~same_word));
+      end
+    end
+
+    always_ff @(posedge pipe_clock) begin
+      low <= low_lanes & ~low_below;
+      high <= high_lanes & ~high_below;
+      select_word <= word;
+    end
+
+    assign bc_select[12*port +: 12] = {conflict, write, select_word, high, low};
   end
 
 endmodule

@@ -9,7 +9,7 @@ LIMIT = 32
 GROUPS = {
     "fft control": ["u_fft.*.phase*", "u_fft.u_cross.count*"],
     "twiddle address": ["u_fft.*rotator.phase*", "u_fft.*rotator.g_rotate.twiddle_*"],
-    "map lookup": ["u_router.lookup_lane*.phase*", "u_router.lookup_lane*.entry*", "u_router.bc_hit*", "u_router.bc_sub*", "u_router.bc_pos*"],
+    "map lookup": ["u_router.lookup_lane*.phase*", "u_router.lookup_lane*.target*", "u_router.bc_port*"],
 }
 
 

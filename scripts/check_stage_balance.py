@@ -16,7 +16,7 @@ STAGES = {
     "fft_w64_rotator": ["u_fft.g_lane*.u_w64_rotator.*"],
     "fft_cross1": ["u_fft.u_cross.a*", "u_fft.u_cross.b*"],
     "fft_cross2": ["u_fft.u_cross.out_i*", "u_fft.u_cross.out_q*"],
-    "router_lookup": ["u_router.lookup_lane*.entry*"],
+    "router_lookup": ["u_router.lookup_lane*.target*"],
     "router_broadcast": ["u_router.bc_*"],
     "router_bank_port": ["u_bank*.write_port*.u_port.*"],
 }

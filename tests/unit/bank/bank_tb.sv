@@ -36,9 +36,7 @@ module bank_tb;
   logic         bc_end;
   logic [7:0]   bc_tag;
   logic [111:0] bc_data;
-  logic [3:0]   bc_hit;
-  logic [7:0]   bc_sub;
-  logic [15:0]  bc_pos;
+  logic [95:0]  bc_select;
   logic         done_valid;
   logic [7:0]   done_tag;
   logic         busy;
@@ -75,9 +73,7 @@ module bank_tb;
     .bc_end       (bc_end),
     .bc_tag       (bc_tag),
     .bc_data      (bc_data),
-    .bc_hit       (bc_hit),
-    .bc_sub       (bc_sub),
-    .bc_pos       (bc_pos),
+    .bc_select    (bc_select),
     .done_valid   (done_valid),
     .done_tag     (done_tag),
     .busy         (busy)
@@ -89,18 +85,14 @@ module bank_tb;
   logic [2:0] probe_credits [4];
 
   for (genvar s = 0; s < 4; s++) begin : bank
-    fdi_bank #(
-      .SUBCARRIER (s)
-    ) u_bank (
+    fdi_bank u_bank (
       .clk           (clk),
       .core_rst_n    (core_rst_n),
       .scan_en       (scan_en),
       .bc_start      (bc_start),
       .bc_tag        (bc_tag),
       .bc_data       (bc_data),
-      .bc_hit        (bc_hit),
-      .bc_sub        (bc_sub),
-      .bc_pos        (bc_pos),
+      .bc_select     (bc_select[24*s +: 24]),
       .done_valid    (done_valid),
       .done_tag      (done_tag),
       .stream_enable (stream_enable[s]),
@@ -539,16 +531,23 @@ module bank_tb;
   task automatic check_broadcast();
     check(bc_valid == expected_valid && bc_start == expected_start && bc_end == expected_end,
           $sformatf("broadcast valid %b start %b end %b", bc_valid, bc_start, bc_end));
-    check(bc_hit == expected_hit, $sformatf("broadcast hit %b, expected %b", bc_hit, expected_hit));
+    // Port 2s + k writes SRAM k of subcarrier s, and only lanes that ask for it win a half
+    for (int port = 0; port < 8; port++) begin
+      logic [3:0]  requested;
+      logic [11:0] select;
+      select = bc_select[12*port +: 12];
+      for (int lane = 0; lane < 4; lane++) begin
+        requested[lane] = expected_hit[lane] && expected_entry[lane][5:4] == port / 2 && expected_entry[lane][1] == port % 2;
+      end
+      check(select[10] == |requested, $sformatf("port %0d write %b, requested lanes %b", port, select[10], requested));
+      if (select[10]) begin
+        check((select[7:0] & ~{requested, requested}) == '0 && select[7:0] != '0,
+              $sformatf("port %0d winners %b, requested lanes %b", port, select[7:0], requested));
+      end
+    end
     if (expected_valid) begin
       check(bc_tag == expected_tag, $sformatf("broadcast tag %0d, expected %0d", bc_tag, expected_tag));
       check(bc_data == expected_data, "broadcast data");
-      for (int lane = 0; lane < 4; lane++) begin
-        if (expected_hit[lane]) begin
-          check(bc_sub[2*lane +: 2] == expected_entry[lane][5:4] && bc_pos[4*lane +: 4] == expected_entry[lane][3:0],
-                $sformatf("broadcast lane %0d entry", lane));
-        end
-      end
     end
     check(done_valid == expected_done, $sformatf("done_valid %b", done_valid));
     if (expected_done) begin
