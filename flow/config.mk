@@ -72,7 +72,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # Timing repair moves to POST_CTS_TCL, after the SDC is read on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 # The stock metrics report times both corners again at every stage, about a

@@ -144,9 +144,10 @@ proc fdi::link {inst net} {
 }
 
 # The RTL ties each scan_out low, which leaves the port unbuffered by the
-# floorplan. The tie is replaced by a buffer in its place, driven by the last
-# flop of the chain, so that every port that switches has a buffer.
-proc fdi::drive_port {port net} {
+# floorplan. The tie is replaced in its place by an AND of the chain's last
+# flop and test_mode, and a port buffer. In the functional mode the port then
+# stays low as in the RTL, where the flops behind it are not reset.
+proc fdi::drive_port {port net enable} {
   lassign [fdi::through_buffers [$port getNet]] tied driver
   if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 951 "[$port getName] is not tied off as the RTL leaves it"
@@ -154,15 +155,33 @@ proc fdi::drive_port {port net} {
   set tie [$driver getInst]
   lassign [$tie getLocation] x y
   odb::dbInst_destroy $tie
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set block [ord::get_db_block]
   regsub -all {[\[\]]} [$port getName] {} name
-  set buffer [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
-  [$buffer findITerm A] connect $net
+  set gated [odb::dbNet_create $block ${name}_gated]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] ${name}_gate]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $tied
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
 }
 
+# The gates take test_mode behind its port buffer
+set test_mode_net ""
+foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set test_mode_net [[$inst findITerm Y] getNet]
+  }
+}
+if {$test_mode_net eq ""} {
+  utl::error FLW 954 "test_mode has no port buffer"
+}
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -178,7 +197,7 @@ foreach chain $chains {
     set net [[$inst findITerm QN] getNet]
     puts $report "$index [$inst getName]"
   }
-  fdi::drive_port [$block findBTerm "scan_out\[$index\]"] $net
+  fdi::drive_port [$block findBTerm "scan_out\[$index\]"] $net $test_mode_net
   utl::info FLW 953 "scan chain $index: [llength $chain] flops"
   incr index
 }
