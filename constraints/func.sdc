@@ -21,7 +21,10 @@ source [file join [file dirname [info script]] common.sdc]
 
 # TEST PORTS
 # The chains shift only in shift mode. Here the scan inputs reach only the
-# deselected SI pins and the scan outputs carry nothing that the top level
-# reads, so only their hold is timed, on the budgets of shift mode.
+# deselected SI pins, so only their hold is timed, on the budgets of shift
+# mode. test_mode holds every scan_out low, so only the flow, which leaves
+# test_mode free, sees paths to them, and it times their hold alone.
 set_false_path -setup -from [get_ports scan_in[*]]
-set_false_path -setup -to [get_ports scan_out[*]]
+if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
+  set_false_path -setup -to [get_ports scan_out[*]]
+}

@@ -72,8 +72,9 @@ Data flow
        rotator per lane, two radix-2 stages across the lanes
    * - router
      - ``fdi_router``, ``fdi_bank_port``
-     - bin map, lookup one cycle ahead, lane broadcast, lane select and write
-       merge at each of the eight SRAM write ports
+     - bin map, lookup one cycle ahead, lane broadcast with the write-port
+       selects, bin mux and bank write register at each of the eight SRAM
+       write ports
    * - buffers and read side
      - ``fdi_bank``, ``fdi_sram_2p``
      - two SRAMs per subcarrier, the written-half record, read controller,
@@ -611,7 +612,7 @@ gaps between pairs and a column of about 8 um at each end for a pass-through
 stage, which is about 145 um. The 175.4 um core leaves channels of 21.5 um.
 Each channel holds its subcarrier's bank write registers, the read capture
 flops and, at its north end under the stream pins, the output buffer. The
-strip below the SRAM row holds the lane selects and read controllers. The
+strip below the SRAM row holds the bin muxes and read controllers. The
 first placement showed that it needs about 20 um rather than 10.
 
 Pins
