@@ -162,8 +162,6 @@ route: $(STAMPS)/route.done
 
 final: $(STAMPS)/final.done
 
-signoff: $(STAMPS)/final.done
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log
 
 # Reports and pictures read the saved databases as they are, and build
 # nothing.

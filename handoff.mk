@@ -31,5 +31,11 @@ own-checks: $(STAMPS)/final.done vars
 	scripts/reset_xcheck $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-# make -k signoff runs the sign-off command even when an own check misses
-signoff: own-checks
+# SIGN-OFF
+# The sign-off run and the own checks both run, and the target fails if
+# either misses.
+signoff: $(STAMPS)/final.done vars
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
+	exit $$status

@@ -71,10 +71,9 @@ The test command, which `.ci/run` calls, is
 It runs the model's tests, the four-state reset check, the unit benches, the
 sign-off function groups on the RTL (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the flow through placement with its checks and `signoff run --early`,
-and the floorplan check. `make -k signoff` builds the block to GDS, runs our
-own checks on the final design (`make own-checks`: stage balance, fanout, SLVT
-share, scan flush, four-state reset) and the whole sign-off, and fails where
-either misses. `make views` writes the hand-off views. Each flow stage reruns only when the content of its inputs
+and the floorplan check. `make signoff` builds the block to GDS, runs the whole sign-off and our own
+checks on the final design (`make own-checks`: stage balance, fanout, SLVT
+share, scan flush, four-state reset), and fails where either misses. `make views` writes the hand-off views. Each flow stage reruns only when the content of its inputs
 changes.
 
 | folder | contents |
