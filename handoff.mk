@@ -33,9 +33,11 @@ own-checks: $(STAMPS)/final.done vars
 
 # SIGN-OFF
 # The sign-off run and the own checks both run, and the target fails if
-# either misses.
+# either misses. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(STAMPS)/final.done vars
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
 	exit $$status

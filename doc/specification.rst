@@ -594,12 +594,13 @@ the FFT to the banks.
 Size
 ~~~~
 
-The core is sized from the synthesized netlist as (cell area + SRAM area) /
+The core was sized from the synthesized netlist as (cell area + SRAM area) /
 0.52 at a width to height ratio of 1.6, with the long side west to east. With
-7,755 um² of cells and eight SRAMs of 8.36 x 33.6 um (2,247 um²) this gives a
-core of 175.4 x 110.2 um inside a 2.16 um margin, a die of 179.8 x 114.5 um
-(run place-1 in runs/). The scan swap that follows adds 775 um², which puts
-the placed utilization at 56%.
+7,755 um² of cells and eight SRAMs of 8.36 x 33.6 um (2,247 um²) this gave a
+core of 175.446 x 110.160 um (3,249 sites by 51 rows) inside a 2.16 um
+margin, a die of 179.766 x 114.480 um (run place-1 in runs/). This outline
+is frozen with the RTL, and the floorplan uses it as it stands. The scan swap
+that follows adds about 780 um², which puts the placed utilization at 56%.
 
 SRAM band
 ~~~~~~~~~

@@ -23,19 +23,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # CORE AND DIE
-# The core is sized for the synthesized netlist. The scan swap that follows
-# adds scan_area on top of the starting utilization.
-set area [expr {($cell_area + $macro_area) / $fdi::utilization}]
-set width [expr {sqrt($area * $fdi::aspect_ratio)}]
+# The outline is frozen with the RTL. The netlist's utilization in it is
+# reported below, and the floorplan check holds it to the starting target.
+set width $fdi::core_width
+set height $fdi::core_height
 set width_min [fdi::band_width_min]
 if {$width < $width_min} {
-  utl::warn FLW 903 "core width [format %.1f $width] um is raised to the SRAM band's [format %.1f $width_min] um"
-  set width $width_min
+  utl::error FLW 903 "core width $width um is below the SRAM band's [format %.1f $width_min] um"
 }
-set site_width 0.054
-set row_block 2.16
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {round($area / $width / $row_block) * $row_block}]
 
 set margin $fdi::core_margin
 set x1 [expr {$margin + $width}]

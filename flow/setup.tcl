@@ -1,7 +1,8 @@
 namespace eval fdi {
-  # FLOORPLAN TARGETS
-  variable utilization 0.52
-  variable aspect_ratio 1.6                ;# width over height
+  # FROZEN OUTLINE
+  # Sized at the RTL freeze for 52% starting utilization at 1.6:1
+  variable core_width 175.446              ;# 3,249 sites
+  variable core_height 110.160             ;# 51 rows
   variable core_margin 2.16                ;# eight rows, a multiple of the M4 pitch
 
   # SRAM BAND

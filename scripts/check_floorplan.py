@@ -10,6 +10,8 @@ from design_files import (BUFFER, CLOCK_GATE, INVERTER, component_box, connectiv
 
 UTILIZATION_PCT = (50.0, 54.0)
 ASPECT = (1.5, 1.7)
+FROZEN_DIE_UM = (179.766, 114.480)      # outline of the RTL freeze
+AND_GATE = re.compile(r"AND2x\d+_ASAP7_75t_\w+$")
 SRAM = "fakeregfile_128x64"
 SRAM_COUNT = 8
 CHANNEL_UM = 15.0
@@ -65,6 +67,8 @@ def start(design, masters):
           f"{utilization:.1f}% ({cells:.0f} um2 cells + {macros:.0f} um2 macros in {core_area:.0f} um2 core)")
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     judge("outline", width > height and ASPECT[0] <= width / height <= ASPECT[1], f"{width:.1f} x {height:.1f} um, {width / height:.2f}:1")
+    frozen = abs(width - FROZEN_DIE_UM[0]) < 0.0005 and abs(height - FROZEN_DIE_UM[1]) < 0.0005
+    judge("frozen outline", frozen, f"die {width:.3f} x {height:.3f} um, frozen {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
 
 
 def pins(design):
@@ -165,6 +169,19 @@ def chains(design, masters):
     outputs, inputs = outputs_of(design, masters), inputs_of(design, masters)
     master_of = {name: entry[0] for name, entry in design.components.items()}
 
+    def from_test_mode(net):
+        for _ in range(200):
+            driver = drivers.get(net)
+            if driver is None:
+                return False
+            if driver[0] == "PIN":
+                return driver[1] == "test_mode"
+            if not BUFFER.match(master_of[driver[0]]):
+                return False
+            net = inputs.get(driver[0], {}).get("A")
+        return False
+
+    # A chain ends in an AND with test_mode ahead of its scan_out
     def reached(net, wanted):
         found, waiting, seen = [], [net], set()
         while waiting:
@@ -178,6 +195,9 @@ def chains(design, masters):
                 elif instance != "PIN" and pin == "SI":
                     found.append((instance, pin))
                 elif instance != "PIN" and BUFFER.match(master_of[instance]):
+                    waiting.extend(outputs.get(instance, {}).values())
+                elif instance != "PIN" and AND_GATE.match(master_of[instance]) and pin == "A" and \
+                        from_test_mode(inputs.get(instance, {}).get("B")):
                     waiting.extend(outputs.get(instance, {}).values())
         return found
 
