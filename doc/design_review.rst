@@ -3,10 +3,11 @@ Chengde-FDI design review
 
 The plan was read by reviewers who had only the requirements and the plan,
 and who worked concrete cases through it. A second reading added cases D1 to
-D4. Each row gives the failing case, its severity, the fix now in
+D4. The move of the write-port selects into the router's broadcast cycle was
+read the same way and added D5. Each row gives the failing case, its severity, the fix now in
 :doc:`specification`, and the bench run or flow run that covers it. Bench
 runs are named by their ``+test`` plusarg. Every run named here passes on the
-RTL and on both netlists (run signoff-1 in runs/).
+RTL and on both netlists (run signoff-4 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,15 @@ RTL and on both netlists (run signoff-1 in runs/).
        frame of every enabled stream plus 32, in every cycle, also while the
        stream is stalled.
      - bench ``test=backpressure`` (a stall of over 256 frames)
+   * - D5
+     - With the word priority and half merge in the router, the
+       specification's unit table and floorplan still placed them in the
+       bank port.
+     - low
+     - Both now name the write-port selects in the router and the bin mux at
+       each port. The moved logic was also simulated against the logic it
+       replaced on random frames, gaps, map writes at the frame boundary,
+       cancelled frames and resets (2 million cycles a seed, seven seeds, no
+       difference); that scratch bench is not kept.
+     - router and bank unit bench ``tests/unit/bank``, bench
+       ``test=conflicts``, ``test=programming``

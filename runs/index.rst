@@ -66,6 +66,24 @@ give the figure.
      - 0
      - 65,592
      - 9,567
+   * - :doc:`signoff-3`
+     - make signoff from a clean checkout, full sign-off
+     - +100.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 68,064
+     - 9,773
+   * - :doc:`signoff-4`
+     - make signoff from a clean checkout at the frozen outline
+     - +95.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 68,369
+     - 9,796
 
 Records
 -------
@@ -77,3 +95,5 @@ Records
    route-1
    signoff-1
    signoff-2
+   signoff-3
+   signoff-4
