@@ -84,6 +84,15 @@ give the figure.
      - 0
      - 68,369
      - 9,796
+   * - :doc:`signoff-5`
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +96.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 68,364
+     - 9,796
 
 Records
 -------
@@ -97,3 +106,4 @@ Records
    signoff-2
    signoff-3
    signoff-4
+   signoff-5

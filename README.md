@@ -12,33 +12,31 @@ an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-The block is **not signed off**. The full design is built from a clean
-checkout to GDS by `make signoff` at the frozen outline (run
-[signoff-4](runs/signoff-4.rst)). The whole `signoff` run passes setup and
-hold in both modes at every corner, slew and capacitance, port skew, DRC,
-LVS, routing, gate-level simulation, RTL and netlist equivalence, crossings,
-power and drop. It ends SIGNOFF FAIL on one clock pin whose slew at TT is
-63.8 ps against 60 ps, and our stage balance check misses its target. Both
-are listed under Status and in `signoff/pending`.
+The whole `signoff` run passes (SIGNOFF PASS, run
+[signoff-5](runs/signoff-5.rst)) on the full design, built from a clean
+checkout to GDS by `make signoff` at the frozen outline. One target is still
+missed: our stage balance check finds the FFT stages up to 193.7 ps slower
+than the router stages, against 100 ps. It is listed under Status and in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +95.2 ps (func), +420.6 ps (shift) | [signoff-4](runs/signoff-4.rst) |
-| hold at SS and FF | no negative slack | +22.4 ps at SS, +9.1 ps at FF | [signoff-4](runs/signoff-4.rst) |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | [signoff-4](runs/signoff-4.rst) |
-| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew) passes | [signoff-4](runs/signoff-4.rst) |
-| clock slew at TT | at most 60 ps | **63.8 ps** at one pin, 1 of 10,749 clock pins over | [signoff-4](runs/signoff-4.rst) |
-| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench `test=workload,seed=1` in [signoff-4](runs/signoff-4.rst) |
-| throughput | one frame every 16 cycles | 16 cycles | bench `test=workload,seed=1` in [signoff-4](runs/signoff-4.rst) |
-| stage balance | worst paths within 100 ps | **194.8 ps** spread of worst slacks | [signoff-4](runs/signoff-4.rst) |
-| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | [signoff-4](runs/signoff-4.rst) |
-| SLVT share | at most 32% of cells | 11.3% | [signoff-4](runs/signoff-4.rst) |
-| starting utilization, outline | 52%, about 1.6:1, long side west to east | 51.9%, die 179.766 x 114.480 um (1.57:1) | [signoff-4](runs/signoff-4.rst) |
-| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7 used, `signoff` routing passes | [signoff-4](runs/signoff-4.rst) |
-| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.39% (estimate: typical-only SRAM view) | [signoff-4](runs/signoff-4.rst) |
-| size | about 48,000 cells | 56,113 synthesized, 68,369 after routing | [signoff-4](runs/signoff-4.rst) |
+| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +96.6 ps (func), +418.8 ps (shift) | [signoff-5](runs/signoff-5.rst) |
+| hold at SS and FF | no negative slack | +22.4 ps at SS, +9.2 ps at FF | [signoff-5](runs/signoff-5.rst) |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | [signoff-5](runs/signoff-5.rst) |
+| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew) passes | [signoff-5](runs/signoff-5.rst) |
+| clock slew at TT | at most 60 ps | 41.6 ps, 0 of 10,749 clock pins over | [signoff-5](runs/signoff-5.rst) |
+| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench `test=workload,seed=1` in [signoff-5](runs/signoff-5.rst) |
+| throughput | one frame every 16 cycles | 16 cycles | bench `test=workload,seed=1` in [signoff-5](runs/signoff-5.rst) |
+| stage balance | worst paths within 100 ps | **193.7 ps** spread of worst slacks | [signoff-5](runs/signoff-5.rst) |
+| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | [signoff-5](runs/signoff-5.rst) |
+| SLVT share | at most 32% of cells | 11.3% | [signoff-5](runs/signoff-5.rst) |
+| starting utilization, outline | 52%, about 1.6:1, long side west to east | 51.9%, die 179.766 x 114.480 um (1.57:1) | [signoff-5](runs/signoff-5.rst) |
+| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7 used, `signoff` routing passes | [signoff-5](runs/signoff-5.rst) |
+| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.34% VDD, 1.39% VSS (estimate: typical-only SRAM view) | [signoff-5](runs/signoff-5.rst) |
+| size | about 48,000 cells | 56,113 synthesized, 68,364 after routing | [signoff-5](runs/signoff-5.rst) |
 
 The bench figures come from the `bench` check of the same run. Figures that
 rest on the SRAM's typical-only timing view (derated by 10%) are estimates.
@@ -52,14 +50,10 @@ report: the write-port selects moved into the router's broadcast cycle
 (stage balance and lookup fanout), and the written-half record and FFT
 delay lines became registers of their own per entry (rtl register check).
 
-Open, each in `signoff/pending`:
+Open, in `signoff/pending`:
 
-- `clocks`: one clock pin, `u_tx_pipe.tx_out[193]`, reaches 63.8 ps of slew
-  at TT against 60 ps, because the tree builder hung it on a leaf buffer
-  94 um away. The clock step now moves such sinks to the nearest leaf of
-  their branch before routing; no full run has been made with that change.
 - Stage balance (own check): the worst slacks of the FFT stages, rotators and
-  router stages span 194.8 ps against 100 ps. The router stages lie within
+  router stages span 193.7 ps against 100 ps. The router stages lie within
   20 ps of one another; the FFT's adders and rotator trees are the deepest.
 
 ## Using the repository
