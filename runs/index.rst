@@ -93,6 +93,15 @@ give the figure.
      - 0
      - 68,364
      - 9,796
+   * - :doc:`signoff-6`
+     - from the clock step, stage balance repair and ECO, drc, lvs and routing fail
+     - +86.1
+     - 0
+     - +9.0
+     - 0
+     - 0 router, 14,244 deck
+     - 
+     - 
 
 Records
 -------
@@ -107,3 +116,4 @@ Records
    signoff-3
    signoff-4
    signoff-5
+   signoff-6
