@@ -70,11 +70,17 @@ The sign-off run then failed three groups that signoff-5 passed:
 The detailed router ended with ``[INFO DRT-0199] Number of violations = 0``,
 and the GDS merge warned 16 times of ``Joining path (or parts of it) because
 of short-edged begin or end segments`` on M2, which signoff-5's merge did not.
-All other groups passed, setup and hold included. The cause was not found in
-this session: the ECO changes only cell masters, whose LVT and SLVT views
-have the same geometry, and it reads ``5_3_fillcell.odb`` and writes
-``5_route.odb``, so either that write or the different routing of this
-placement may be at fault. The own checks of this run did not complete
+All other groups passed, setup and hold included.
+
+A comparison of the decoded wires of every net, made afterwards in an
+OpenROAD Python session, found 68,869 of 68,961 nets changed between
+``5_3_fillcell.odb`` and the ECO's ``5_route.odb`` in this run, and none
+between the same two files of signoff-5, where ``5_route.odb`` is a copy. The
+ECO ran ``extract_parasitics`` in the session that then wrote the database,
+and the stock final report writes ``6_final.odb`` before it extracts, so the
+extraction is the likely writer of the changed wires. A repaired ECO must
+extract in a session of its own (``write_spef``) and read that SPEF in the
+session that swaps and writes; this was not tried here. The own checks of this run did not complete
 (``6_stage_balance.log`` had no elapsed time when the record was written).
 
 .. image:: images/signoff-6-routed.png
@@ -82,5 +88,5 @@ placement may be at fault. The own checks of this run did not complete
 
 Both flow changes were taken out of main again, so that main builds the
 flow of signoff-5. They stay in the history (commits 232a3b6 and ab1245b)
-for the next attempt, which must first compare ``signoff run --only
-routing`` on ``5_3_fillcell.odb`` and on the ECO's output.
+for the next attempt, which must first show no changed wire between
+``5_3_fillcell.odb`` and the ECO's output.
