@@ -81,7 +81,7 @@ $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
 # The placement checks gate the clock step but are no input of it, so that
 # an edit of the sign-off configuration reruns the checks alone.
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE | $(STAMPS)/place_check.done
-	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl $(SDC_FILES),$<,CLOCK)
+	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl scripts/check_stage_balance.py $(SDC_FILES),$<,CLOCK)
 
 $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
 	$(call write_key,,$<,ROUTING)
@@ -89,7 +89,10 @@ $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
 $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
 	$(call write_key,,$<,ROUTING)
 
-$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+$(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
+	$(call write_key,flow/setup.tcl flow/eco.tcl scripts/check_stage_balance.py,$<,ECO)
+
+$(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
 	$(call write_key,flow/final.tcl,$<,FINISHING)
 
 $(STAMPS)/place_check.key: $(STAMPS)/place.done FORCE
@@ -129,6 +132,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
+# The ECO reads the routed and filled database and writes 5_route.odb, so it
+# can run again without another detailed route.
+$(STAMPS)/eco.done: $(STAMPS)/eco.key | vars
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
 $(STAMPS)/final.done: $(STAMPS)/final.key
 	$(ORFS) do-finish do-gds
 	sha256sum $< | cut -d ' ' -f 1 > $@
@@ -145,7 +154,7 @@ vars:
 	$(ORFS) vars
 
 # TARGETS
-.PHONY: synth floorplan place cts grt route final signoff report congestion picture vars elapsed clean FORCE
+.PHONY: synth floorplan place cts grt route eco final signoff report congestion picture vars elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 	python3 flow/synth_summary.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_summary.txt
@@ -159,6 +168,8 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 
 route: $(STAMPS)/route.done
+
+eco: $(STAMPS)/eco.done
 
 final: $(STAMPS)/final.done
 

@@ -79,5 +79,8 @@ export HOLD_SLACK_MARGIN = 15
 # minute and a half here. make report reads the saved stages instead.
 export SKIP_REPORT_METRICS = 1
 
+# ECO
+# flow/eco.tcl balances the stages on the routed database
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -30,8 +30,17 @@ def pattern(names):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="report_checks -path_delay max -format summary -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint, in ps")
+    parser.add_argument("report", nargs="?", help="report_checks -path_delay max -format summary -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint, in ps")
+    parser.add_argument("--stages", action="store_true", help="print the stage map for the flow's ECO and stop")
     arguments = parser.parse_args()
+    if arguments.stages:
+        print(f"spread {SPREAD_PS:g}")
+        print("resets " + " ".join(RESETS))
+        for stage, names in STAGES.items():
+            print(f"{stage} " + " ".join(names))
+        return
+    if arguments.report is None:
+        fail("no report given")
     if not Path(arguments.report).exists():
         fail(f"no report at {arguments.report}")
     text = Path(arguments.report).read_text(errors="replace").replace("\\", "")
