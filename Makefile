@@ -76,12 +76,12 @@ $(STAMPS)/pdn.key: $(STAMPS)/floorplan.done FORCE
 	$(call write_key,flow/setup.tcl flow/pdn.tcl,$<,POWER)
 
 $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
-	$(call write_key,flow/setup.tcl flow/scan_stitch.tcl flow/place.tcl,$<,PLACEMENT)
+	$(call write_key,flow/setup.tcl flow/scan_stitch.tcl flow/place.tcl flow/balance.tcl flow/place_balance.tcl flow/place_repair.tcl scripts/check_stage_balance.py,$<,PLACEMENT)
 
 # The placement checks gate the clock step but are no input of it, so that
 # an edit of the sign-off configuration reruns the checks alone.
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE | $(STAMPS)/place_check.done
-	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl scripts/check_stage_balance.py $(SDC_FILES),$<,CLOCK)
+	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl flow/balance.tcl scripts/check_stage_balance.py $(SDC_FILES),$<,CLOCK)
 
 $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
 	$(call write_key,,$<,ROUTING)
@@ -90,7 +90,7 @@ $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
 	$(call write_key,,$<,ROUTING)
 
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
-	$(call write_key,flow/setup.tcl flow/eco.tcl scripts/check_stage_balance.py,$<,ECO)
+	$(call write_key,flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/write_def.tcl scripts/check_stage_balance.py scripts/compare_wires.py,$<,ECO)
 
 $(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
 	$(call write_key,flow/final.tcl,$<,FINISHING)
@@ -134,8 +134,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 
 # The ECO reads the routed and filled database and writes 5_route.odb, so it
 # can run again without another detailed route.
+# Extraction and the swaps run in sessions of their own, and the routing of
+# every net is compared before and after.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key | vars
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	$(ORFS_ENV) WRITE_DEF_ODB=$(RESULTS)/5_3_fillcell.odb WRITE_DEF_OUT=$(OBJECTS)/5_3_fillcell.def $(OPENROAD) $(CURDIR)/flow/write_def.tcl
+	$(ORFS_ENV) WRITE_DEF_ODB=$(RESULTS)/5_route.odb WRITE_DEF_OUT=$(OBJECTS)/5_4_eco.def $(OPENROAD) $(CURDIR)/flow/write_def.tcl
+	python3 scripts/compare_wires.py $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_eco.def 2>&1 | tee $(LOGS)/5_4_eco_wires.log
+	rm -f $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_eco.def
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key

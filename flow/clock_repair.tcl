@@ -112,41 +112,14 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # STAGE BALANCE
-# Repair stops once a path meets the clock, so the FFT stages kept their
-# first mapping and ended 150 to 200 ps slower than the router stages
-# (signoff-5). For one setup repair of their own, the FFT stage registers
-# take the balance target as setup uncertainty on top of the SDC's 30 ps, so
-# that their paths are brought within reach of the router stages.
-set balance_ps 420
-set fft_clock_pins {}
-set fft_scan_pins {}
-foreach line [split [exec python3 $::env(PROJECT_ROOT)/scripts/check_stage_balance.py --stages] "\n"] {
-  set words [split [string trim $line]]
-  if {![string match fft_* [lindex $words 0]]} {
-    continue
-  }
-  foreach cell [get_cells -quiet [lrange $words 1 end]] {
-    foreach pin [get_pins -of_objects $cell] {
-      switch -- [get_property $pin lib_pin_name] {
-        CLK { lappend fft_clock_pins $pin }
-        SI { lappend fft_scan_pins $pin }
-      }
-    }
-  }
-}
-if {[llength $fft_clock_pins] == 0} {
-  error "FLW-0974 no FFT stage registers"
-}
-utl::info FLW 975 "[llength $fft_clock_pins] FFT stage registers held to [expr {30 + $balance_ps}] ps of setup uncertainty"
-set_clock_uncertainty -setup [expr {30 + $balance_ps}] $fft_clock_pins
-
-# The scan inputs are left out. Their paths are mostly hold buffers, which
-# this repair would only take out again.
-set_false_path -setup -to $fft_scan_pins
+# One setup repair of the FFT paths against the balance target of
+# flow/balance.tcl, on the built tree, before the repair at the SDC's own
+# budgets.
+source $::env(FLOW_DIR)/balance.tcl
+fdi::tighten_balance
 report_tns -digits 1
 repair_timing -setup -verbose
-unset_path_exceptions -setup -to $fft_scan_pins
-unset_clock_uncertainty -setup $fft_clock_pins
+fdi::release_balance
 report_tns -digits 1
 
 repair_timing_helper

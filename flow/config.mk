@@ -64,6 +64,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The FFT stage registers take the balance target of flow/balance.tcl for
+# global placement and for one setup repair after the placement repair.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_balance.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_balance.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # CLOCK

@@ -4,9 +4,8 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# From flow/eco_extract.tcl, run in a session of its own: extraction in this
+# session would rewrite the wires that this session saves.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
@@ -211,6 +210,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {$reverted == 0} {
     break
   }
+}
+
+# The ECO leaves hold at FF no worse than the flow's margin, or than the
+# worst hold before it where that was lower. The flow's SDC leaves scan_en
+# free, so the shift paths are among these.
+set hold_after [get_property [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1] 0] slack]
+puts [format "worst hold slack at FF after the ECO %.1f ps (floor %.1f ps)" $hold_after $hold_margin_ps]
+if {$hold_after < $hold_margin_ps - 0.05} {
+  error "FLW-0984 hold at FF fell to $hold_after ps, under the floor of $hold_margin_ps ps"
 }
 
 set after [fdi::worst_by_stage]
