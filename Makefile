@@ -212,3 +212,4 @@ FORCE:
 
 include ci.mk
 include handoff.mk
+include report.mk
