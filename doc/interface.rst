@@ -210,7 +210,9 @@ Normal operation
 3. A stream with offset 0 presents each frame 36 cycles after the edge that
    captured the frame's last beat, as eight words on eight consecutive cycles
    while ready is high.
-4. ``tx_out`` equals ``tx_in`` of two edges before, in every cycle and mode.
+4. ``tx_out`` equals ``tx_in`` of two edges before, in every cycle of
+   ``func``. In ``shift`` the 640 pass-through registers are on the scan
+   chains and shift their chain's data instead.
 
 Collisions and special cases
 ----------------------------
