@@ -102,6 +102,15 @@ give the figure.
      - 0 router, 14,244 deck
      - 
      - 
+   * - :doc:`balance-1`
+     - ECO in two sessions on signoff-6's routed database, SIGNOFF PASS, stage spread 91.7 ps
+     - +90.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 68,527
+     - 9,813
 
 Records
 -------
@@ -117,3 +126,4 @@ Records
    signoff-4
    signoff-5
    signoff-6
+   balance-1

@@ -12,6 +12,7 @@ import statistics
 import sys
 from pathlib import Path
 
+from check_stage_balance import RESETS, pattern
 from design_files import fail
 
 NUMBER = r"-?\d+(?:\.\d+)?"
@@ -111,6 +112,8 @@ def main():
     for line in places_file.read_text().splitlines():
         name, x, y = line.rsplit(" ", 2)
         places[name.replace("\\", "")] = (float(x), float(y))
+    # The reset synchronizers' paths are left out, as the stage balance check does
+    resets = pattern(RESETS)
     stages = {}
     stage = None
     block = []
@@ -123,7 +126,9 @@ def main():
         if PATH_END.match(line):
             if stage is None:
                 fail("a path before the first STAGE line")
-            stages[stage].append(summarise(block, places))
+            path = summarise(block, places)
+            if not resets.match(path["start"]):
+                stages[stage].append(path)
             block = []
     if not stages or any(not paths for paths in stages.values()):
         fail(f"stages without paths: {[name for name, paths in stages.items() if not paths]}")
