@@ -213,3 +213,4 @@ FORCE:
 include ci.mk
 include handoff.mk
 include report.mk
+include formal.mk
