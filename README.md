@@ -67,7 +67,9 @@ sign-off function groups on the RTL (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the flow through placement with its checks and `signoff run --early`,
 and the floorplan check. `make signoff` builds the block to GDS, runs the whole sign-off and our own
 checks on the final design (`make own-checks`: stage balance, fanout, SLVT
-share, scan flush, four-state reset), and fails where either misses. `make views` writes the hand-off views. Each flow stage reruns only when the content of its inputs
+share, scan flush, four-state reset), and fails where either misses. `make views` writes the hand-off views.
+`make mutant-proofs` runs the proofs of the mutants that survive the testbench
+([doc/verification.rst](doc/verification.rst)) in 3 to 5 minutes, outside CI. Each flow stage reruns only when the content of its inputs
 changes.
 
 | folder | contents |
@@ -76,11 +78,12 @@ changes.
 | `tb/` | self-checking top-level testbench and the SRAM model |
 | `model/` | bit-exact Python reference model and vector generator |
 | `tests/` | model tests, unit benches, own checks' benches, vectors in `tests/cases/` |
+| `formal/` | proof harnesses of the register handshake and of the surviving mutants |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock, routing hooks on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
 | `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush |
-| `doc/` | specification, interface, units, design review, model notes |
+| `doc/` | specification, interface, units, design review, model and verification notes |
 | `runs/` | run table and records |
 
 ## Tools
