@@ -17,6 +17,7 @@ namespace eval fdi {
   variable sdc_uncertainty_ps 30           ;# setup uncertainty of clk in constraints/func.sdc
   variable balance_clock_pins {}
   variable balance_scan_pins {}
+  variable balance_outputs {}
 }
 
 # Clock and scan pins of the registers that the stage balance check counts
@@ -46,13 +47,25 @@ proc fdi::balance_pins {} {
 }
 
 # The scan inputs are left out. Their paths are mostly hold buffers, which a
-# setup repair would only take out again.
+# setup repair would only take out again. So are the output ports: the port
+# budgets count from the clock pin of one port-side register, which can be an
+# FFT register (in balance-2 the tx_out budgets referred to a w64 rotator's
+# register), and the tighter target then reached the tx_out paths, where the
+# repair put 334 buffers and the north-east corner's VSS drop rose to 2.01%.
 proc fdi::tighten_balance {} {
   variable balance_ps
   variable sdc_uncertainty_ps
   variable balance_clock_pins
   variable balance_scan_pins
+  variable balance_outputs
   fdi::balance_pins
+  set balance_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend balance_outputs $port
+    }
+  }
+  set_false_path -setup -to $balance_outputs
   set uncertainty [expr {$sdc_uncertainty_ps + $balance_ps}]
   utl::info FLW 975 "[llength $balance_clock_pins] FFT stage registers held to $uncertainty ps of setup uncertainty"
   set_clock_uncertainty -setup $uncertainty $balance_clock_pins
@@ -64,6 +77,8 @@ proc fdi::tighten_balance {} {
 proc fdi::release_balance {} {
   variable balance_clock_pins
   variable balance_scan_pins
+  variable balance_outputs
+  unset_path_exceptions -setup -to $balance_outputs
   if {[llength $balance_scan_pins] > 0} {
     unset_path_exceptions -setup -to $balance_scan_pins
   }
