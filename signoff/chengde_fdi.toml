@@ -68,6 +68,17 @@ name = ["clk", "pclk", "rst_n", "presetn", "scan_*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# HAND-OFF VIEWS
+# make views writes these from the final database, and make signoff builds
+# them ahead of this run.
+[[rebuilt]]
+committed = "views/chengde_fdi.lef"
+built = "build/views/chengde_fdi.lef"
+
+[[rebuilt]]
+committed = "views/chengde_fdi_*.lib"
+built = "build/views/chengde_fdi_*.lib"
+
 # MACRO
 [[macro]]
 name = "fakeregfile_128x64"
