@@ -1,13 +1,4 @@
 #!/usr/bin/env tclsh
-# Usage: handoff_sdc.tcl MODE_SDC ARRIVALS CORNER OUTPUT
-#
-# Runs a mode file with every SDC command recorded instead of applied, and
-# writes the commands out as one file that needs no helper. Port delays that
-# count from at_mean_arrival get the mean clock arrival of ARRIVALS added, so
-# the budgets stand as numbers on the final tree. Conditions are taken as on
-# the built tree in the sign-off modes, and the comments of the mode files
-# are carried along. A command that is not known here stops the generator.
-
 lassign $argv mode_file arrivals_file corner output
 if {$output eq ""} {
   puts stderr "usage: handoff_sdc.tcl MODE_SDC ARRIVALS CORNER OUTPUT"
@@ -29,6 +20,9 @@ foreach line [split [read $stream] \n] {
 close $stream
 
 # RECORDER
+# The mode file runs with every SDC command recorded instead of applied, and
+# the record is written out as one file that needs no helper. A command not
+# known here stops the generator.
 set recorded {}
 set queries [dict create]
 
@@ -132,7 +126,7 @@ proc source {path} {
 }
 
 # MODE FILE
-# The tree is built, and none of the flow's switches is set.
+# As sign-off reads it: the tree is built, and none of the flow's switches is set.
 set ::clock_tree_built 1
 foreach name {SDC_NO_DRIVERS SDC_TEST_PINS_FREE} {
   unset -nocomplain ::env($name)

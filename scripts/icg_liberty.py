@@ -1,16 +1,12 @@
 #!/usr/bin/env python3
-"""Run-time copy of a Liberty file whose clock gates time their clock arcs unconditionally.
-
-The kit's ICG cells put 'when : "(ENA) + (!ENA * SE)"' on their CLK to GCLK
-arcs. With test_mode held at 1 in shift mode OpenSTA then stops the clock at
-every gate, and about 11,000 endpoints go unconstrained, so the condition is
-dropped from those arcs, as the sign-off run does. Pulse width checks and
-power groups keep it.
-"""
 import re
 import sys
 from pathlib import Path
 
+# The kit's ICG cells time CLK to GCLK only under this condition. With
+# test_mode held at 1 in shift mode, OpenSTA then stops the clock at every
+# gate and about 11,000 endpoints go unconstrained. The copy drops it from
+# those arcs, as the sign-off run does, and pulse width and power keep it.
 CONDITION = 'when : "(ENA) + (!ENA * SE)";'
 GROUP = re.compile(r"^\s*(\w+)\s*\(.*\)\s*\{")
 

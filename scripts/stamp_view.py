@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a view with a first line that names its source and the target that wrote it."""
 import shutil
 import sys
 from pathlib import Path
