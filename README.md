@@ -67,7 +67,7 @@ sign-off function groups on the RTL (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the flow through placement with its checks and `signoff run --early`,
 and the floorplan check. `make signoff` builds the block to GDS, runs the whole sign-off and our own
 checks on the final design (`make own-checks`: stage balance, fanout, SLVT
-share, scan flush, four-state reset), and fails where either misses. `make views` writes the hand-off views.
+share, scan flush, four-state reset), and fails where either misses. `make views` writes the hand-off views ([doc/integration.rst](doc/integration.rst)), which `make signoff` builds first and reads back with `make views-check`.
 `make mutant-proofs` runs the proofs of the mutants that survive the testbench
 ([doc/verification.rst](doc/verification.rst)) in 3 to 5 minutes, outside CI. Each flow stage reruns only when the content of its inputs
 changes.
@@ -84,6 +84,7 @@ changes.
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
 | `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush |
 | `doc/` | specification, interface, units, design review, model and verification notes |
+| `views/` | abstract LEF and Liberty views of the block, as `make views` writes them |
 | `runs/` | run table and records |
 
 ## Tools
