@@ -111,6 +111,15 @@ give the figure.
      - 0
      - 68,527
      - 9,813
+   * - :doc:`balance-2`
+     - balance target from placement on, stage spread 72.1 ps, ir fails (2.01%)
+     - +73.8
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 68,122
+     - 9,771
 
 Records
 -------
@@ -127,3 +136,4 @@ Records
    signoff-5
    signoff-6
    balance-1
+   balance-2
