@@ -10,7 +10,7 @@ Mutant survivors
 ----------------
 
 The sign-off's mutants group draws 50 mutants, 30 over all modules and 20 in
-control logic, and runs every bench run on each. We ran it on the frozen RTL
+control logic, and runs every bench run on each. It was run on the frozen RTL
 (commit cc19a8d) with ``signoff run signoff/chengde_fdi.toml --only mutants
 -j 1``. It caught
 47 of the 50 and passed both bars. Its own equivalence proof, which is
