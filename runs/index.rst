@@ -120,6 +120,15 @@ give the figure.
      - 0
      - 68,122
      - 9,771
+   * - :doc:`signoff-7`
+     - make signoff from a clean checkout, balance target; one routing item fails
+     - +79.4
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 67,848
+     - 9,743
 
 Records
 -------
@@ -137,3 +146,4 @@ Records
    signoff-6
    balance-1
    balance-2
+   signoff-7
