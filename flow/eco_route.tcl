@@ -17,7 +17,6 @@ foreach name $names {
   }
   lappend nets $net
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
@@ -27,7 +26,8 @@ foreach net $nets {
 }
 global_route -end_incremental
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_reroute_drc.rpt -droute_end_iter 5 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_reroute_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 5 -verbose 1
 foreach net $nets {
   if {[$net getWire] eq "NULL"} {
     error "FLW-0998 [$net getName] was not routed again"
