@@ -92,10 +92,7 @@ $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
 	$(call write_key,flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/write_def.tcl scripts/check_stage_balance.py scripts/compare_wires.py,$<,ECO)
 
-$(STAMPS)/reroute.key: $(STAMPS)/eco.done FORCE
-	$(call write_key,flow/eco_route.tcl,$<,REROUTE)
-
-$(STAMPS)/final.key: $(STAMPS)/reroute.done FORCE
+$(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
 	$(call write_key,flow/final.tcl,$<,FINISHING)
 
 $(STAMPS)/place_check.key: $(STAMPS)/place.done FORCE
@@ -146,13 +143,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key | vars
 	$(ORFS_ENV) WRITE_DEF_ODB=$(RESULTS)/5_route.odb WRITE_DEF_OUT=$(OBJECTS)/5_4_eco.def $(OPENROAD) $(CURDIR)/flow/write_def.tcl
 	python3 scripts/compare_wires.py $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_eco.def 2>&1 | tee $(LOGS)/5_4_eco_wires.log
 	rm -f $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_eco.def
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
-	sha256sum $< | cut -d ' ' -f 1 > $@
-
-# Nets that sign-off's routing check fails are routed again on the ECO's
-# database, which the ECO stage keeps as 5_4_eco.odb.
-$(STAMPS)/reroute.done: $(STAMPS)/reroute.key | vars
-	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_5_reroute.log
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key

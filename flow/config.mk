@@ -87,12 +87,5 @@ export SKIP_REPORT_METRICS = 1
 # ECO
 # flow/eco.tcl balances the stages on the routed database
 
-# REROUTE
-# net8072 ran an M4 wire end within the end-of-line keep-out of
-# u_bank0.bank_sram[1].u_sram's rdata[60] pin at 40.033 87.396 um
-# (Lef58EolKeepOut/M4 in sign-off's routing check of signoff-7), which the
-# detailed router had passed.
-export ECO_REROUTE_NETS = net8072
-
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
