@@ -12,49 +12,80 @@ an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-The whole `signoff` run passes (SIGNOFF PASS, run
-[signoff-5](runs/signoff-5.rst)) on the full design, built from a clean
-checkout to GDS by `make signoff` at the frozen outline. One target is still
-missed: our stage balance check finds the FFT stages up to 193.7 ps slower
-than the router stages, against 100 ps. It is listed under Status and in
-`signoff/pending`.
+Release 1.0. All figures below come from run [signoff-7](runs/signoff-7.rst),
+the release run ([runs/release-1.0.rst](runs/release-1.0.rst)): `make final`
+and `make views` from a clean checkout of commit 0a587cb, then `make signoff
+SIGNOFF_ARGS=--record` at commit 3f5fd50 on that build (the commit between
+adds only the views it built, no input of a flow stage). It is **not signed
+off**: the sign-off run passes 28 groups and fails one routing item, an M4
+end-of-line keep-out at one SRAM pin, which stays open in `signoff/pending`.
+Every own check passes, the stage balance among them (74.8 ps against
+100 ps).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +96.6 ps (func), +418.8 ps (shift) | [signoff-5](runs/signoff-5.rst) |
-| hold at SS and FF | no negative slack | +22.4 ps at SS, +9.2 ps at FF | [signoff-5](runs/signoff-5.rst) |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | [signoff-5](runs/signoff-5.rst) |
-| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew) passes | [signoff-5](runs/signoff-5.rst) |
-| clock slew at TT | at most 60 ps | 41.6 ps, 0 of 10,749 clock pins over | [signoff-5](runs/signoff-5.rst) |
-| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench `test=workload,seed=1` in [signoff-5](runs/signoff-5.rst) |
-| throughput | one frame every 16 cycles | 16 cycles | bench `test=workload,seed=1` in [signoff-5](runs/signoff-5.rst) |
-| stage balance | worst paths within 100 ps | **193.7 ps** spread of worst slacks | [signoff-5](runs/signoff-5.rst) |
-| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | [signoff-5](runs/signoff-5.rst) |
-| SLVT share | at most 32% of cells | 11.3% | [signoff-5](runs/signoff-5.rst) |
-| starting utilization, outline | 52%, about 1.6:1, long side west to east | 51.9%, die 179.766 x 114.480 um (1.57:1) | [signoff-5](runs/signoff-5.rst) |
-| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7 used, `signoff` routing passes | [signoff-5](runs/signoff-5.rst) |
-| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.34% VDD, 1.39% VSS (estimate: typical-only SRAM view) | [signoff-5](runs/signoff-5.rst) |
-| size | about 48,000 cells | 56,113 synthesized, 68,364 after routing | [signoff-5](runs/signoff-5.rst) |
+| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +79.4 ps (func), +424.8 ps (shift) | signoff-7 |
+| hold at SS and FF | no negative slack | +19.8 ps at SS, +4.4 ps at FF | signoff-7 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | signoff-7 |
+| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew 16.3 ps) passes | signoff-7 |
+| clock slew at TT | at most 60 ps | 23.4 ps | signoff-7 |
+| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench in signoff-7 |
+| throughput | one frame every 16 cycles | 16 cycles | bench in signoff-7 |
+| stage balance | worst paths within 100 ps | 74.8 ps spread of worst slacks (own check) | signoff-7 |
+| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | signoff-7 |
+| SLVT share | at most 32% of cells | 11.4% | signoff-7 |
+| starting utilization, outline | 52%, about 1.6:1, long side west to east; die at most 20,580 um² | 51.9%, die 179.766 x 114.480 um = 20,580 um² (1.57:1) | signoff-7 |
+| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing **fails 1 item** (below) | signoff-7 |
+| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.29% VDD, 1.81% VSS (estimate: typical-only SRAM view) | signoff-7 |
+| size | about 48,000 cells | 56,113 synthesized, 67,848 after routing | signoff-7 |
+| power at TT | (reported) | 68.1 mW, of it 30.9 mW the SRAMs' stated figure | signoff-7 |
 
 The bench figures come from the `bench` check of the same run. Figures that
 rest on the SRAM's typical-only timing view (derated by 10%) are estimates.
 
 ## Status
 
-RTL freeze: the RTL is frozen. Its outline is a die of 179.766 x 114.480 um
-(20,580 um²) around a core of 175.446 x 110.160 um (19,327 um²), and the
-floorplan uses it as it stands. Changes after the freeze, each with its
-report: the write-port selects moved into the router's broadcast cycle
-(stage balance and lookup fanout), and the written-half record and FFT
-delay lines became registers of their own per entry (rtl register check).
+Closed: every target of the table but the routing item, timing in both
+modes at every corner, DRC and LVS, IR drop, the stage balance (closed by
+the balance target from placement on, runs [balance-1](runs/balance-1.rst),
+[balance-2](runs/balance-2.rst) and [signoff-7](runs/signoff-7.rst)), the
+hand-off views, read back against the sign-off's figures within 0.05 ps
+(`make views-check`), and the three surviving mutants, each proved
+equivalent by `make mutant-proofs` ([doc/verification.rst](doc/verification.rst);
+`bc_start` in `func` only).
 
 Open, in `signoff/pending`:
 
-- Stage balance (own check): the worst slacks of the FFT stages, rotators and
-  router stages span 193.7 ps against 100 ps. The router stages lie within
-  20 ps of one another; the FFT's adders and rotator trees are the deepest.
+- Routing: one `Lef58EolKeepOut/M4` item, `net8072` ending an M4 wire
+  within the end-of-line keep-out of `u_bank0.bank_sram[1].u_sram`'s
+  `rdata[60]` pin at 40.033, 87.396 um. The detailed router passed it. An
+  incremental reroute of that net alone reopened 216 router violations
+  around it and was stopped; no fix is in the flow. `signoff run --release`
+  therefore fails.
+
+Known weaknesses, measured in signoff-7: hold at FF is +4.4 ps (the
+pass-through's scan and `tx_in` paths); the VSS drop reaches 1.81% in the
+north-east corner beside the pass-through's stage B; the SRAM's timing view
+is typical-only, so figures that rest on it are estimates.
+
+RTL freeze: the RTL is frozen. Its outline is a die of 179.766 x 114.480 um
+(20,580 um², the locked `die_area_um2` goal) around a core of 175.446 x
+110.160 um (19,327 um²), and the floorplan uses it as it stands.
+
+## Hand-off views
+
+`make views` writes into `build/views`, from the final database: the GDS, an
+abstract LEF, Liberty views at SS and FF in `func` (one session a corner),
+the routed scan-inserted netlist with its 16 chains, the SPEF of each corner
+and a stand-alone SDC for each mode and corner with the port budgets as
+numbers. The LEF and the two Liberty views are committed under `views/`, and
+the sign-off's `rebuilt` check compares them with those just built.
+[doc/integration.rst](doc/integration.rst) gives the pins, budgets, resets,
+scan chains and supplies, [doc/latency.rst](doc/latency.rst) the latency and
+stage balance, and [doc/release-1.0.rst](doc/release-1.0.rst) the release
+notes.
 
 ## Using the repository
 
