@@ -129,6 +129,15 @@ give the figure.
      - 0
      - 67,848
      - 9,743
+   * - :doc:`release-1.0`
+     - signoff-7's build, --record and --release: routing item open, release fails
+     - +79.4
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 67,848
+     - 9,743
 
 Records
 -------
@@ -147,3 +156,4 @@ Records
    balance-1
    balance-2
    signoff-7
+   release-1.0
