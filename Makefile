@@ -84,10 +84,10 @@ $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE | $(STAMPS)/place_check.done
 	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl flow/balance.tcl scripts/check_stage_balance.py $(SDC_FILES),$<,CLOCK)
 
 $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
-	$(call write_key,,$<,ROUTING)
+	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/route_keepout.tcl,$<,ROUTING)
 
 $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
-	$(call write_key,,$<,ROUTING)
+	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/route_release.tcl,$<,ROUTING)
 
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
 	$(call write_key,flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/write_def.tcl scripts/check_stage_balance.py scripts/compare_wires.py,$<,ECO)

@@ -83,6 +83,11 @@ export HOLD_SLACK_MARGIN = 15
 # The stock metrics report times both corners again at every stage, about a
 # minute and a half here. make report reads the saved stages instead.
 export SKIP_REPORT_METRICS = 1
+# Routing obstructions keep other nets' M4 line ends out of the end-of-line
+# keep-out of the SRAM pins (flow/pin_keepout.tcl); they are taken out again
+# after detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_keepout.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_release.tcl
 
 # ECO
 # flow/eco.tcl balances the stages on the routed database
