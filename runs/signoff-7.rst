@@ -42,8 +42,10 @@ design, macros, bench, crossings, equiv, electrical, parasitics, corners,
 slack, coverage, lvs, power, gatesim, rtl, drc, ir, mutants, exceptions,
 clocks, constrained, sdc, goals). The detailed router had ended with no
 violation; the one item is an M4 wire end of ``net8072`` within the
-end-of-line keep-out of an SRAM read-data pin. Commit 5f7c6a8 adds a stage
-that routes the nets named in ``ECO_REROUTE_NETS`` again (run signoff-8).
+end-of-line keep-out of an SRAM read-data pin. A stage that routed the nets
+named in ``ECO_REROUTE_NETS`` again (commit 5f7c6a8) was stopped unfinished on
+this build and reverted (ce69318); the fix that went into the flow is the
+pin keep-out of commit 94e8511 (run signoff-8).
 
 Own checks and read-back of the views
 -------------------------------------
