@@ -138,6 +138,24 @@ give the figure.
      - 0
      - 67,848
      - 9,743
+   * - :doc:`signoff-8`
+     - make signoff from a clean checkout, SRAM pin keep-out; SIGNOFF PASS
+     - +77.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 67,844
+     - 9,744
+   * - :doc:`release-1.1`
+     - signoff-8's build, --release: SIGNOFF PASS, nothing open
+     - +77.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 67,844
+     - 9,744
 
 Records
 -------
@@ -157,3 +175,5 @@ Records
    balance-2
    signoff-7
    release-1.0
+   signoff-8
+   release-1.1

@@ -12,63 +12,62 @@ an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-Release 1.0. All figures below come from run [signoff-7](runs/signoff-7.rst),
-the release run ([runs/release-1.0.rst](runs/release-1.0.rst)): `make final`
-and `make views` from a clean checkout of commit 0a587cb, then `make signoff
-SIGNOFF_ARGS=--record` at commit 3f5fd50 on that build (the commit between
-adds only the views it built, no input of a flow stage). It is **not signed
-off**: the sign-off run passes 28 groups and fails one routing item, an M4
-end-of-line keep-out at one SRAM pin, which stays open in `signoff/pending`.
-Every own check passes, the stage balance among them (74.8 ps against
+Release 1.1, **signed off**. All figures below come from run
+[signoff-8](runs/signoff-8.rst), the release run
+([runs/release-1.1.rst](runs/release-1.1.rst)): `make final` and `make views`
+from a clean checkout of commit 94e8511, then `make signoff
+SIGNOFF_ARGS=--record` at commit e8832be on that build (the commit between
+adds only the views it built and empties `signoff/pending`, no input of a
+flow stage). The sign-off gives SIGNOFF PASS (29 groups passed), and
+`signoff run --release` on the same build gives SIGNOFF PASS (30 passed).
+Every own check passes, the stage balance among them (73.5 ps against
 100 ps).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +79.4 ps (func), +424.8 ps (shift) | signoff-7 |
-| hold at SS and FF | no negative slack | +19.8 ps at SS, +4.4 ps at FF | signoff-7 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | signoff-7 |
-| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew 16.3 ps) passes | signoff-7 |
-| clock slew at TT | at most 60 ps | 23.4 ps | signoff-7 |
-| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench in signoff-7 |
-| throughput | one frame every 16 cycles | 16 cycles | bench in signoff-7 |
-| stage balance | worst paths within 100 ps | 74.8 ps spread of worst slacks (own check) | signoff-7 |
-| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | signoff-7 |
-| SLVT share | at most 32% of cells | 11.4% | signoff-7 |
-| starting utilization, outline | 52%, about 1.6:1, long side west to east; die at most 20,580 um² | 51.9%, die 179.766 x 114.480 um = 20,580 um² (1.57:1) | signoff-7 |
-| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing **fails 1 item** (below) | signoff-7 |
-| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.29% VDD, 1.81% VSS (estimate: typical-only SRAM view) | signoff-7 |
-| size | about 48,000 cells | 56,113 synthesized, 67,848 after routing | signoff-7 |
-| power at TT | (reported) | 68.1 mW, of it 30.9 mW the SRAMs' stated figure | signoff-7 |
+| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +77.6 ps (func), +423.5 ps (shift) | signoff-8 |
+| hold at SS and FF | no negative slack | +21.0 ps at SS, +5.6 ps at FF | signoff-8 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | signoff-8 |
+| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew 16.6 ps) passes | signoff-8 |
+| clock slew at TT | at most 60 ps | 24.7 ps | signoff-8 |
+| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench in signoff-8 |
+| throughput | one frame every 16 cycles | 16 cycles | bench in signoff-8 |
+| stage balance | worst paths within 100 ps | 73.5 ps spread of worst slacks (own check) | signoff-8 |
+| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | signoff-8 |
+| SLVT share | at most 32% of cells | 11.4% | signoff-8 |
+| starting utilization, outline | 52%, about 1.6:1, long side west to east; die at most 20,580 um² | 51.9%, die 179.766 x 114.480 um = 20,580 um² (1.57:1) | signoff-8 |
+| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing passes (0 items) | signoff-8 |
+| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.29% VDD, 1.82% VSS (estimate: typical-only SRAM view) | signoff-8 |
+| size | about 48,000 cells | 56,113 synthesized, 67,844 after routing | signoff-8 |
+| power at TT | (reported) | 68.1 mW, of it 30.9 mW the SRAMs' stated figure | signoff-8 |
 
 The bench figures come from the `bench` check of the same run. Figures that
 rest on the SRAM's typical-only timing view (derated by 10%) are estimates.
 
 ## Status
 
-Closed: every target of the table but the routing item, timing in both
-modes at every corner, DRC and LVS, IR drop, the stage balance (closed by
-the balance target from placement on, runs [balance-1](runs/balance-1.rst),
-[balance-2](runs/balance-2.rst) and [signoff-7](runs/signoff-7.rst)), the
-hand-off views, read back against the sign-off's figures within 0.05 ps
-(`make views-check`), and the three surviving mutants, each proved
-equivalent by `make mutant-proofs` ([doc/verification.rst](doc/verification.rst);
-`bc_start` in `func` only).
+Closed: every target of the table, timing in both modes at every corner,
+routing, DRC and LVS, IR drop, the stage balance (closed by the balance
+target from placement on, runs [balance-1](runs/balance-1.rst),
+[balance-2](runs/balance-2.rst), [signoff-7](runs/signoff-7.rst) and
+[signoff-8](runs/signoff-8.rst)), the hand-off views, read back against the
+sign-off's figures within 0.05 ps (`make views-check`), and the three
+surviving mutants, each proved equivalent by `make mutant-proofs`
+([doc/verification.rst](doc/verification.rst); `bc_start` in `func` only).
+signoff-7's one routing item, an M4 via pad of a passing net in the
+end-of-line keep-out of an SRAM pin, which the detailed router had not held,
+is cleared by routing obstructions on the tracks in front of the SRAM pin
+columns (`flow/pin_keepout.tcl`, commit 94e8511). `signoff/pending` is empty.
 
-Open, in `signoff/pending`:
-
-- Routing: one `Lef58EolKeepOut/M4` item, `net8072` ending an M4 wire
-  within the end-of-line keep-out of `u_bank0.bank_sram[1].u_sram`'s
-  `rdata[60]` pin at 40.033, 87.396 um. The detailed router passed it. An
-  incremental reroute of that net alone reopened 216 router violations
-  around it and was stopped; no fix is in the flow. `signoff run --release`
-  therefore fails.
-
-Known weaknesses, measured in signoff-7: hold at FF is +4.4 ps (the
-pass-through's scan and `tx_in` paths); the VSS drop reaches 1.81% in the
+Known weaknesses, measured in signoff-8: hold at FF is +5.6 ps (a scan path
+into the pass-through's stage B); the VSS drop reaches 1.82% in the
 north-east corner beside the pass-through's stage B; the SRAM's timing view
-is typical-only, so figures that rest on it are estimates.
+is typical-only, so figures that rest on it are estimates; the detailed
+router does not hold M4's end-of-line keep-out against the SRAM pins by
+itself, and the pin keep-out covers only the via pads in front of them, the
+kind that signoff-7 showed.
 
 RTL freeze: the RTL is frozen. Its outline is a die of 179.766 x 114.480 um
 (20,580 um², the locked `die_area_um2` goal) around a core of 175.446 x
@@ -84,8 +83,8 @@ numbers. The LEF and the two Liberty views are committed under `views/`, and
 the sign-off's `rebuilt` check compares them with those just built.
 [doc/integration.rst](doc/integration.rst) gives the pins, budgets, resets,
 scan chains and supplies, [doc/latency.rst](doc/latency.rst) the latency and
-stage balance, and [doc/release-1.0.rst](doc/release-1.0.rst) the release
-notes.
+stage balance, and [doc/release-1.1.rst](doc/release-1.1.rst) the release
+notes ([doc/release-1.0.rst](doc/release-1.0.rst) for 1.0).
 
 ## Using the repository
 
