@@ -81,10 +81,10 @@ $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
 # The placement checks gate the clock step but are no input of it, so that
 # an edit of the sign-off configuration reruns the checks alone.
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE | $(STAMPS)/place_check.done
-	$(call write_key,flow/clock_tree.tcl flow/clock_repair.tcl flow/balance.tcl scripts/check_stage_balance.py $(SDC_FILES),$<,CLOCK)
+	$(call write_key,flow/setup.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/balance.tcl scripts/check_stage_balance.py $(SDC_FILES),$<,CLOCK)
 
 $(STAMPS)/grt.key: $(STAMPS)/cts.done FORCE
-	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/route_keepout.tcl,$<,ROUTING)
+	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/route_setup.tcl flow/hold_repair.tcl,$<,ROUTING)
 
 $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
 	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/route_release.tcl,$<,ROUTING)

@@ -104,7 +104,7 @@ views-check: views | vars
 	  done; \
 	done; \
 	python3 scripts/check_views.py --views $(VIEWS) --check $(VIEW_CHECK) || status=1; \
-	scripts/scan_flush $(VIEWS)/chengde_fdi.v $(REPORTS)/3_scan_chains.txt --out $(VIEW_CHECK)/scan_flush || status=1; \
+	scripts/scan_flush $(VIEWS)/chengde_fdi.v $(REPORTS)/4_scan_chains.txt --out $(VIEW_CHECK)/scan_flush || status=1; \
 	exit $$status
 
 # OWN CHECKS ON THE FINAL DESIGN
@@ -116,7 +116,7 @@ own-checks: $(STAMPS)/final.done vars
 	python3 scripts/check_stage_balance.py $(REPORTS)/6_final_paths.txt || status=1; \
 	python3 scripts/check_fanout.py $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/check_slvt.py $(RESULTS)/6_final.odb || status=1; \
-	scripts/scan_flush $(RESULTS)/6_final.odb $(REPORTS)/3_scan_chains.txt || status=1; \
+	scripts/scan_flush $(RESULTS)/6_final.odb $(REPORTS)/4_scan_chains.txt || status=1; \
 	scripts/reset_xcheck $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -545,7 +545,7 @@ resets inactive, so that shifting is not disturbed by the reset pins. There
 are 16 muxed-D scan chains: 15 on ``clk`` (``scan_in[14:0]`` to
 ``scan_out[14:0]``) and one on ``pclk`` (``scan_in[15]`` to
 ``scan_out[15]``), so no chain crosses clocks. The chains are stitched after
-placement by location. The ASAP7 scan flop has only an inverted output, so a
+placement by location, and again after the clock tree, leaf by leaf. The ASAP7 scan flop has only an inverted output, so a
 chain inverts at each flop. The reset synchronizers are off the chains, and no
 chain ends on the first stage of a synchronizer. The scan ports stand in the
 RTL with ``scan_out`` tied low.

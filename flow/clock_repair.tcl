@@ -97,6 +97,8 @@ dict for {branch buffers} $leaves {
 }
 utl::info FLW 973 "$moved clock sinks moved"
 
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # The mode file is read again with the tree built, so that every port delay
 # counts from the mean clock arrival at the port registers. Timing repair,
@@ -122,7 +124,8 @@ repair_timing -setup -verbose
 fdi::release_balance
 report_tns -digits 1
 
-repair_timing_helper
+source $::env(FLOW_DIR)/hold_repair.tcl
+fdi::split_repair 1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -85,8 +85,9 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 # Routing obstructions keep other nets' M4 line ends out of the end-of-line
 # keep-out of the SRAM pins (flow/pin_keepout.tcl); they are taken out again
-# after detailed routing.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_keepout.tcl
+# after detailed routing. The repair after global routing fixes hold with
+# the kit's hold buffers (flow/hold_repair.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_release.tcl
 
 # ECO

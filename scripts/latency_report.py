@@ -568,7 +568,7 @@ def doc(arguments):
                  f"worst of the summary ({slack} ps, {start} to {end})")
     box, pins, text, scale = def_pins(results / "6_final.def")
     context.update(box=box, pins=pins, pin_rows=pin_table(box, pins), supplies=supply_pins(pins),
-                   columns=pass_through_columns(text, scale), chains=scan_chains(reports / "3_scan_chains.txt"))
+                   columns=pass_through_columns(text, scale), chains=scan_chains(reports / "4_scan_chains.txt"))
 
     latency, total = latency_block(context)
     blocks = {
