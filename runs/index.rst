@@ -157,6 +157,25 @@ give the figure.
      - 67,844
      - 9,744
 
+   * - :doc:`recovery-0`
+     - analysis of signoff-8's databases: cells, power and hold repair by class
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67,844
+     - 9,744
+   * - :doc:`recovery-1`
+     - from signoff-8's placement: hold buffers, scan order after the tree; to final
+     - +34.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 59,786
+     - 9,239
+
 Records
 -------
 
@@ -177,3 +196,5 @@ Records
    release-1.0
    signoff-8
    release-1.1
+   recovery-0
+   recovery-1
