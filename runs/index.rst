@@ -176,6 +176,25 @@ give the figure.
      - 59,786
      - 9,239
 
+   * - :doc:`signoff-9`
+     - make signoff from a clean checkout with the hold recovery; SIGNOFF PASS
+     - +81.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 59,464
+     - 9,218
+   * - :doc:`release-1.2`
+     - signoff-9's build, --release: SIGNOFF PASS, nothing open
+     - +81.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 59,464
+     - 9,218
+
 Records
 -------
 
@@ -198,3 +217,5 @@ Records
    release-1.1
    recovery-0
    recovery-1
+   signoff-9
+   release-1.2

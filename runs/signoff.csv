@@ -2,16 +2,16 @@ name,figure,value
 chengde_fdi,bench_frame_interval_cycles,16
 chengde_fdi,bench_latency_cycles,36
 chengde_fdi,bench_latency_spread_cycles,0
-chengde_fdi,cell_area_um2,9743.68
+chengde_fdi,cell_area_um2,9217.74
 chengde_fdi,core_area_um2,19327.1
 chengde_fdi,die_area_um2,20579.6
 chengde_fdi,excepted_endpoints,332
 chengde_fdi,exceptions,11
-chengde_fdi,hold_slack_ns,0.005636
+chengde_fdi,hold_slack_ns,0.00869
 chengde_fdi,max_delays_ns,1
 chengde_fdi,period_ns,1
-chengde_fdi,power_mw,68.0784
-chengde_fdi,setup_slack_ns,0.077644
+chengde_fdi,power_mw,66.569
+chengde_fdi,setup_slack_ns,0.081243
 chengde_fdi,synth_cells,56113
 chengde_fdi,timed_endpoints,46295
-chengde_fdi,wire_length_um,328388
+chengde_fdi,wire_length_um,320765

@@ -12,36 +12,38 @@ an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-Release 1.1, **signed off**. All figures below come from run
-[signoff-8](runs/signoff-8.rst), the release run
-([runs/release-1.1.rst](runs/release-1.1.rst)): `make final` and `make views`
-from a clean checkout of commit 94e8511, then `make signoff
-SIGNOFF_ARGS=--record` at commit e8832be on that build (the commit between
-adds only the views it built and empties `signoff/pending`, no input of a
-flow stage). The sign-off gives SIGNOFF PASS (29 groups passed), and
-`signoff run --release` on the same build gives SIGNOFF PASS (30 passed).
-Every own check passes, the stage balance among them (73.5 ps against
-100 ps).
+Release 1.2, **signed off**. All figures below come from run
+[signoff-9](runs/signoff-9.rst), the release run
+([runs/release-1.2.rst](runs/release-1.2.rst)): `make final` and `make views`
+from a clean checkout of commit a9a05fa, then `make signoff
+SIGNOFF_ARGS=--record` at commit f207305 on that build (the commit between
+adds only the Liberty views it built, no input of a flow stage). The
+sign-off gives SIGNOFF PASS (29 groups passed), and `signoff run --release`
+on the same build gives SIGNOFF PASS (30 passed). Every own check passes,
+the stage balance among them (71.9 ps against 100 ps). Release 1.2 has 12%
+fewer cells than 1.1, 5% less cell area and 1.5 mW less power at TT
+([doc/release-1.2.rst](doc/release-1.2.rst)). Release 1.1 builds from a
+checkout of commit 569561b.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +77.6 ps (func), +423.5 ps (shift) | signoff-8 |
-| hold at SS and FF | no negative slack | +21.0 ps at SS, +5.6 ps at FF | signoff-8 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | signoff-8 |
-| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew 16.6 ps) passes | signoff-8 |
-| clock slew at TT | at most 60 ps | 24.7 ps | signoff-8 |
-| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench in signoff-8 |
-| throughput | one frame every 16 cycles | 16 cycles | bench in signoff-8 |
-| stage balance | worst paths within 100 ps | 73.5 ps spread of worst slacks (own check) | signoff-8 |
-| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | signoff-8 |
-| SLVT share | at most 32% of cells | 11.4% | signoff-8 |
-| starting utilization, outline | 52%, about 1.6:1, long side west to east; die at most 20,580 um² | 51.9%, die 179.766 x 114.480 um = 20,580 um² (1.57:1) | signoff-8 |
-| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing passes (0 items) | signoff-8 |
-| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.29% VDD, 1.82% VSS (estimate: typical-only SRAM view) | signoff-8 |
-| size | about 48,000 cells | 56,113 synthesized, 67,844 after routing | signoff-8 |
-| power at TT | (reported) | 68.1 mW, of it 30.9 mW the SRAMs' stated figure | signoff-8 |
+| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +81.2 ps (func), +411.4 ps (shift) | signoff-9 |
+| hold at SS and FF | no negative slack | +22.6 ps at SS, +8.7 ps at FF | signoff-9 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | signoff-9 |
+| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew 18.7 ps in func) passes | signoff-9 |
+| clock slew at TT | at most 60 ps | 24.8 ps | signoff-9 |
+| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench in signoff-9 |
+| throughput | one frame every 16 cycles | 16 cycles | bench in signoff-9 |
+| stage balance | worst paths within 100 ps | 71.9 ps spread of worst slacks (own check) | signoff-9 |
+| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | signoff-9 |
+| SLVT share | at most 32% of cells | 13.0% | signoff-9 |
+| starting utilization, outline | 52%, about 1.6:1, long side west to east; die at most 20,580 um² | 51.9%, die 179.766 x 114.480 um = 20,580 um² (1.57:1) | signoff-9 |
+| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing passes (0 items) | signoff-9 |
+| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.29% VDD, 1.79% VSS (estimate: typical-only SRAM view) | signoff-9 |
+| size | about 48,000 cells | 56,113 synthesized, 59,464 after routing (67,844 in 1.1) | signoff-9 |
+| power at TT | (reported) | 66.6 mW (68.1 mW in 1.1), of it 30.9 mW the SRAMs' stated figure | signoff-9 |
 
 The bench figures come from the `bench` check of the same run. Figures that
 rest on the SRAM's typical-only timing view (derated by 10%) are estimates.
@@ -49,25 +51,27 @@ rest on the SRAM's typical-only timing view (derated by 10%) are estimates.
 ## Status
 
 Closed: every target of the table, timing in both modes at every corner,
-routing, DRC and LVS, IR drop, the stage balance (closed by the balance
-target from placement on, runs [balance-1](runs/balance-1.rst),
-[balance-2](runs/balance-2.rst), [signoff-7](runs/signoff-7.rst) and
-[signoff-8](runs/signoff-8.rst)), the hand-off views, read back against the
-sign-off's figures within 0.05 ps (`make views-check`), and the three
-surviving mutants, each proved equivalent by `make mutant-proofs`
+routing, DRC and LVS, IR drop, the stage balance, the hand-off views, read
+back against the sign-off's figures within 0.02 ps (`make views-check`), and
+the three surviving mutants, each proved equivalent by `make mutant-proofs`
 ([doc/verification.rst](doc/verification.rst); `bc_start` in `func` only).
-signoff-7's one routing item, an M4 via pad of a passing net in the
-end-of-line keep-out of an SRAM pin, which the detailed router had not held,
-is cleared by routing obstructions on the tracks in front of the SRAM pin
-columns (`flow/pin_keepout.tcl`, commit 94e8511). `signoff/pending` is empty.
+`signoff/pending` is empty. The recovery of 1.2 is closed: the breakdown of
+1.1's cells and power ([recovery-0](runs/recovery-0.rst)), the fixes at the
+causes it found (hold repair with the kit's hold buffers, port buffers that
+take their registers' hold, scan chains stitched again after the tree;
+[recovery-1](runs/recovery-1.rst)), and the release run with 59,472 cells
+against the target of 61,000, the SRAMs among them.
 
-Known weaknesses, measured in signoff-8: hold at FF is +5.6 ps (a scan path
-into the pass-through's stage B); the VSS drop reaches 1.82% in the
-north-east corner beside the pass-through's stage B; the SRAM's timing view
-is typical-only, so figures that rest on it are estimates; the detailed
+Known weaknesses, measured in signoff-9: hold at FF is +8.7 ps at sign-off
+and 5.0 ps in the flow's own timing, on a pass-through input port register,
+and hold moves from the clock step to the extracted route by up to 12.4 ps
+at its 0.1% point, more than the 15 ps margin leaves above a 5 ps floor; the
+VSS drop reaches 1.79% in the north-east corner; the SRAM's timing view is
+typical-only, so figures that rest on it are estimates; the 5,126 inverters
+on flop outputs stay, since the one mapping that removes them stores
+registers in complement and fails the sign-off's `rtl` check; the detailed
 router does not hold M4's end-of-line keep-out against the SRAM pins by
-itself, and the pin keep-out covers only the via pads in front of them, the
-kind that signoff-7 showed.
+itself, and the pin keep-out covers only the via pads in front of them.
 
 RTL freeze: the RTL is frozen. Its outline is a die of 179.766 x 114.480 um
 (20,580 um², the locked `die_area_um2` goal) around a core of 175.446 x
@@ -83,8 +87,8 @@ numbers. The LEF and the two Liberty views are committed under `views/`, and
 the sign-off's `rebuilt` check compares them with those just built.
 [doc/integration.rst](doc/integration.rst) gives the pins, budgets, resets,
 scan chains and supplies, [doc/latency.rst](doc/latency.rst) the latency and
-stage balance, and [doc/release-1.1.rst](doc/release-1.1.rst) the release
-notes ([doc/release-1.0.rst](doc/release-1.0.rst) for 1.0).
+stage balance, and [doc/release-1.2.rst](doc/release-1.2.rst) the release
+notes ([doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst) for the earlier ones).
 
 ## Using the repository
 
@@ -112,7 +116,7 @@ changes.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock, routing hooks on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
-| `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush |
+| `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush; cell and hold breakdown of a database |
 | `doc/` | specification, interface, units, design review, model and verification notes |
 | `views/` | abstract LEF and Liberty views of the block, as `make views` writes them |
 | `runs/` | run table and records |
