@@ -5,10 +5,30 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
-DESIGN_JSON ?= design.json
-FUNC_SDC ?= constraints/func.sdc
-SIGNOFF_CONFIG ?= signoff/chengde_fdi.toml
 override NUM_CORES := 8
+
+# SPEED GRADE
+# GRADE is the core clock in MHz. constraints/grade_GRADE.tcl sets the core
+# period, and every figure of the flow that follows the period comes from
+# it. A grade other than the released 1.0 GHz one has its own design file,
+# mode files, sign-off configuration, flow variant and views.
+GRADE ?= 1000
+CORE_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' constraints/grade_$(GRADE).tcl)
+ifeq ($(CORE_PERIOD_PS),)
+$(error constraints/grade_$(GRADE).tcl sets no core period)
+endif
+ifeq ($(GRADE),1000)
+GRADE_SUFFIX :=
+FLOW_VARIANT := base
+else
+GRADE_SUFFIX := _$(GRADE)
+FLOW_VARIANT := $(GRADE)
+endif
+DESIGN_JSON ?= design$(GRADE_SUFFIX).json
+FUNC_SDC ?= constraints/func$(GRADE_SUFFIX).sdc
+SHIFT_SDC ?= constraints/shift$(GRADE_SUFFIX).sdc
+SIGNOFF_CONFIG ?= signoff/chengde_fdi$(GRADE_SUFFIX).toml
+SIGNOFF_OUT := build/signoff/chengde_fdi$(GRADE_SUFFIX)
 
 # ORFS
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
@@ -17,11 +37,11 @@ override NUM_CORES := 8
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 WORK := $(abspath $(FLOW_BUILD))
-RESULTS := $(WORK)/results/asap7/chengde_fdi/base
-REPORTS := $(WORK)/reports/asap7/chengde_fdi/base
-LOGS := $(WORK)/logs/asap7/chengde_fdi/base
-OBJECTS := $(WORK)/objects/asap7/chengde_fdi/base
-STAMPS := $(FLOW_BUILD)/stamps
+RESULTS := $(WORK)/results/asap7/chengde_fdi/$(FLOW_VARIANT)
+REPORTS := $(WORK)/reports/asap7/chengde_fdi/$(FLOW_VARIANT)
+LOGS := $(WORK)/logs/asap7/chengde_fdi/$(FLOW_VARIANT)
+OBJECTS := $(WORK)/objects/asap7/chengde_fdi/$(FLOW_VARIANT)
+STAMPS := $(FLOW_BUILD)/stamps$(GRADE_SUFFIX)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -29,6 +49,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PROJECT_ROOT=$(CURDIR) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -37,7 +59,7 @@ ORFS_ENV = source $(OBJECTS)/vars.sh && cd $(FLOW_HOME) &&
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Constraints that the flow reads
-SDC_FILES = $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))common.sdc)
+SDC_FILES = $(sort $(FUNC_SDC) constraints/func.sdc constraints/common.sdc constraints/grade_$(GRADE).tcl)
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 RTL_INCLUDE_DIRS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
@@ -52,7 +74,7 @@ config_section = awk -v want=' $(1) ' '/^\# [A-Z]+$$/ { on = index(want, " " sub
 
 define write_key
 	@mkdir -p $(STAMPS)
-	@{ $(if $(2),cat $(2);) $(if $(1),sha256sum $(1);) $(call config_section,COMMON $(3)); echo '$(DONT_USE_CELLS)'; } > $@.new
+	@{ $(if $(2),cat $(2);) $(if $(1),sha256sum $(1);) $(call config_section,COMMON $(3)); echo '$(DONT_USE_CELLS)'; echo 'variant $(FLOW_VARIANT), core period $(CORE_PERIOD_PS) ps'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -96,7 +118,7 @@ $(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
 	$(call write_key,flow/final.tcl,$<,FINISHING)
 
 $(STAMPS)/place_check.key: $(STAMPS)/place.done FORCE
-	$(call write_key,flow/setup.tcl flow/check_place.tcl $(SDC_FILES) $(wildcard constraints/*.sdc) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml),$<,)
+	$(call write_key,flow/setup.tcl flow/check_place.tcl scripts/check_grade.py $(SDC_FILES) $(wildcard constraints/*.sdc constraints/grade_*.tcl) $(SIGNOFF_CONFIG) $(DESIGN_JSON) $(wildcard signoff/*.limits.toml),$<,)
 
 # STAGES
 # Each stage runs the ORFS steps unconditionally and saves its database
@@ -150,11 +172,14 @@ $(STAMPS)/final.done: $(STAMPS)/final.key
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
 # PLACEMENT CHECKS
-# The placed design must be fully constrained, legal and supplied, and its
-# constraints must pass the early sign-off run.
+# The grade's settings must agree with its core period, the placed design
+# must be fully constrained, legal and supplied, and its constraints must
+# pass the early sign-off run.
 $(STAMPS)/place_check.done: $(STAMPS)/place_check.key | vars
+	python3 scripts/check_grade.py constraints/grade_$(GRADE).tcl $(DESIGN_JSON) $(SIGNOFF_CONFIG) \
+	  --mode-files $(FUNC_SDC) $(SHIFT_SDC) 2>&1 | tee $(LOGS)/3_grade.log
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/check_place.tcl 2>&1 | tee $(LOGS)/3_check.log
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(FLOW_BUILD)/early 2>&1 | tee $(LOGS)/3_early.log
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(FLOW_BUILD)/early$(GRADE_SUFFIX) 2>&1 | tee $(LOGS)/3_early.log
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
 vars:
@@ -206,7 +231,7 @@ elapsed:
 	$(ORFS) elapsed
 
 clean:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(OBJECTS) $(STAMPS) $(FLOW_BUILD)/early$(GRADE_SUFFIX)
 
 FORCE:
 

@@ -75,8 +75,8 @@ set_output_delay {*}$pclk_edge -min 0 [get_ports scan_out[15]]
 # direction, response data and error). Each is bounded to one core period
 # without clock latency, so held data settles before the synchronized level
 # can use it, and hold between the two clocks has no meaning.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -84,5 +84,5 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # rst_n and presetn assert without a clock and reach only the clear pins of
 # their reset synchronizers. Release is synchronized there, so the reset
 # flight is bounded like a crossing and has no removal check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

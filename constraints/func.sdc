@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# The speed grade's file sets the core period; the 1.0 GHz grade is the default.
+if {![info exists core_period]} {
+  source [file join [file dirname [info script]] grade_1000.tcl]
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]

@@ -1,4 +1,8 @@
 # CLOCKS
+# The core period bounds the crossings
+if {![info exists core_period]} {
+  source [file join [file dirname [info script]] grade_1000.tcl]
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]

@@ -12,8 +12,11 @@
 # extra setup uncertainty, timing-driven placement weights their nets,
 # placement-stage sizing and the repair after the tree work on their paths,
 # and the router stages are left as they are.
+#
+# The router stages keep their delay at any core period, so the target moves
+# one for one with the period: 430 ps at 1000 ps, 339 ps at 909 ps.
 namespace eval fdi {
-  variable balance_ps 430                  ;# setup slack asked of every FFT path
+  variable balance_offset_ps 570           ;# core period less the slack asked of every FFT path
   variable sdc_uncertainty_ps 30           ;# setup uncertainty of clk in constraints/func.sdc
   variable balance_clock_pins {}
   variable balance_scan_pins {}
@@ -53,7 +56,7 @@ proc fdi::balance_pins {} {
 # register), and the tighter target then reached the tx_out paths, where the
 # repair put 334 buffers and the north-east corner's VSS drop rose to 2.01%.
 proc fdi::tighten_balance {} {
-  variable balance_ps
+  variable balance_offset_ps
   variable sdc_uncertainty_ps
   variable balance_clock_pins
   variable balance_scan_pins
@@ -66,6 +69,7 @@ proc fdi::tighten_balance {} {
     }
   }
   set_false_path -setup -to $balance_outputs
+  set balance_ps [expr {[get_property [get_clocks clk] period] - $balance_offset_ps}]
   set uncertainty [expr {$sdc_uncertainty_ps + $balance_ps}]
   utl::info FLW 975 "[llength $balance_clock_pins] FFT stage registers held to $uncertainty ps of setup uncertainty"
   set_clock_uncertainty -setup $uncertainty $balance_clock_pins

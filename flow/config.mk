@@ -40,7 +40,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export SLEW_MARGIN = 20
 
 # SYNTHESIS
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The core period of the speed grade, from constraints/grade_GRADE.tcl
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
