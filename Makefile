@@ -186,7 +186,7 @@ vars:
 	$(ORFS) vars
 
 # TARGETS
-.PHONY: synth floorplan place cts grt route eco final signoff report congestion picture vars elapsed clean FORCE
+.PHONY: synth floorplan place cts grt route eco final signoff report class-slacks congestion picture vars elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 	python3 flow/synth_summary.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_summary.txt
@@ -213,6 +213,20 @@ REPORT_STAGE ?= 3_place
 report: vars
 	$(ORFS_ENV) REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) $(CURDIR)/flow/report_timing.tcl 2>&1 \
 	  | tee $(LOGS)/$(REPORT_STAGE)_report.log
+
+# Worst setup slack of each path class of a saved stage at SS, in one corner
+CLASS_STAGE ?= 5_1_grt
+CLASS_ENV_3_place = CLASS_ESTIMATE=placement CLASS_IDEAL=1
+CLASS_ENV_4_cts = CLASS_ESTIMATE=placement
+CLASS_ENV_5_1_grt = CLASS_ESTIMATE=global_routing
+CLASS_ENV_6_final = CLASS_SPEF=$(RESULTS)/6_final.spef
+
+class-slacks: vars
+	$(if $(CLASS_ENV_$(CLASS_STAGE)),,$(error CLASS_STAGE is one of 3_place 4_cts 5_1_grt 6_final))
+	$(ORFS_ENV) $(CLASS_ENV_$(CLASS_STAGE)) CLASS_ODB=$(RESULTS)/$(CLASS_STAGE).odb CLASS_SDC=$(abspath $(FUNC_SDC)) \
+	  CLASS_OUT=$(REPORTS)/$(CLASS_STAGE)_classes.txt $(OPENROAD) $(CURDIR)/scripts/class_slacks.tcl \
+	  > $(LOGS)/$(CLASS_STAGE)_classes.log 2>&1 || { tail -20 $(LOGS)/$(CLASS_STAGE)_classes.log; exit 1; }
+	cat $(REPORTS)/$(CLASS_STAGE)_classes.txt
 
 congestion: vars
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/congestion.tcl 2>&1 | tee $(LOGS)/3_congestion.log

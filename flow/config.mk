@@ -39,6 +39,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # 320 ps limit at SS once extracted.
 export SLEW_MARGIN = 20
 
+# 1.1 GHz GRADE
+# Repair leaves 20 ps of setup slack, and the hold pass 40 ps, because the
+# port paths at 909 ps lost 10 to 19 ps between the tree and global routing
+# in grade-1, where the stream ready inputs ended at +2.4 ps.
+ifeq ($(FLOW_VARIANT),1100)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SETUP_MARGIN = 40
+endif
+
 # SYNTHESIS
 # The core period of the speed grade, from constraints/grade_GRADE.tcl
 export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
@@ -62,6 +71,13 @@ export MAX_ROUTING_LAYER = M7
 
 # POWER
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# The 1.1 GHz grade draws 10% more current through the same M8 and M9
+# straps. Its M5 straps stand twice as dense, which took the projected VSS
+# drop in the north-east corner from 1.97% to 1.00% (grade-0).
+ifeq ($(FLOW_VARIANT),1100)
+export PDN_M5_PITCH = 2.7
+endif
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -8,8 +8,12 @@
 namespace eval fdi {
   # HB4xp67 adds 55 to 100 ps at SS. The hold pass keeps every path this
   # much setup slack, so that global routing and extraction do not take a
-  # path that hold repair left near zero below it.
+  # path that hold repair left near zero below it. A speed grade can ask
+  # for more (HOLD_SETUP_MARGIN).
   variable hold_setup_margin 25.0
+  if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
+    set hold_setup_margin $::env(HOLD_SETUP_MARGIN)
+  }
 }
 # The stock helper is renamed into the fdi namespace, where its call of
 # repair_timing would find any fdi::repair_timing first: no proc here may

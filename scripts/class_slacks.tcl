@@ -2,7 +2,8 @@
 # as sign-off times it. CLASS_ODB is the database, CLASS_SDC the mode file,
 # CLASS_SPEF the extracted parasitics (else the stage is estimated:
 # CLASS_ESTIMATE is placement or global_routing), CLASS_OUT the table.
-# CLASS_IDEAL=1 keeps clocks ideal, for a database without a tree.
+# CLASS_IDEAL=1 keeps clocks ideal, for a database without a tree. Slack is
+# in ps, the time unit of the kit's Liberty.
 # Run in the ORFS environment of the build (make class-slacks).
 suppress_message STA 1212
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -81,7 +82,9 @@ set classes [list \
   all [list]]
 
 # REPORT
+# The worst path of each class goes in full into CLASS_OUT.paths
 set out [open $::env(CLASS_OUT) w]
+close [open $::env(CLASS_OUT).paths w]
 puts $out [format "%-20s %9s  %s" class slack_ps "startpoint -> endpoint"]
 foreach {name arguments} $classes {
   set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$arguments]
@@ -95,8 +98,17 @@ foreach {name arguments} $classes {
       set worst $end
     }
   }
-  puts $out [format "%-20s %9.1f  %s -> %s" $name [expr {1e12 * [get_property $worst slack]}] \
+  puts $out [format "%-20s %9.1f  %s -> %s" $name [get_property $worst slack] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  if {$name ne "all"} {
+    set stream [open $::env(CLASS_OUT).paths a]
+    puts $stream "CLASS $name"
+    close $stream
+    sta::redirect_file_append_begin $::env(CLASS_OUT).paths
+    report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+      -through [get_property $worst endpoint] {*}$arguments
+    sta::redirect_file_end
+  }
 }
 close $out
 puts [exec cat $::env(CLASS_OUT)]
