@@ -3,9 +3,9 @@
 # need no layout, then the flow through placement with its checks.
 CI_BUILD := build/ci
 
-.PHONY: ci ci-model ci-units ci-function ci-reset ci-floorplan
+.PHONY: ci ci-model ci-units ci-function ci-reset ci-grade ci-place ci-floorplan
 
-ci: ci-model ci-reset ci-units ci-function place ci-floorplan
+ci: ci-model ci-reset ci-units ci-function ci-grade ci-place ci-floorplan
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -22,5 +22,23 @@ ci-units:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
-ci-floorplan: place
+# The 1.1 GHz grade: its settings, its bench at 909 ps and its flow through
+# placement, which runs beside the 1.0 GHz grade's
+GRADE_RESULTS_1100 := $(WORK)/results/asap7/chengde_fdi/1100
+
+ci-grade:
+	python3 scripts/check_grade.py constraints/grade_1100.tcl design_1100.json signoff/chengde_fdi_1100.toml \
+	  --mode-files constraints/func_1100.sdc constraints/shift_1100.sdc
+	signoff run signoff/chengde_fdi_1100.toml --only lock,design,bench --out $(CI_BUILD)/function_1100
+
+ci-place:
+	mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory place GRADE=1100 > $(CI_BUILD)/place_1100.log 2>&1 & grade=$$!; \
+	status=0; $(MAKE) --no-print-directory place || status=1; \
+	wait $$grade || { tail -40 $(CI_BUILD)/place_1100.log; status=1; }; \
+	grep -h "SIGNOFF\|PASS grade\|FLW-0942" $(CI_BUILD)/place_1100.log; \
+	exit $$status
+
+ci-floorplan: ci-place
 	python3 scripts/check_floorplan.py $(RESULTS)/2_1_floorplan_sized.odb $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py $(GRADE_RESULTS_1100)/2_1_floorplan_sized.odb $(GRADE_RESULTS_1100)/3_place.odb

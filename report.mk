@@ -4,20 +4,28 @@
 # RTL. REPORT_RUN names the run, and every table says so.
 REPORT_RUN ?=
 REPORT_FLOW ?= $(FLOW_BUILD)
-REPORT_SIGNOFF ?= build/signoff/chengde_fdi
+REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
 BENCH_LOGS ?= $(REPORT_SIGNOFF)/bench
 BENCH_SOURCE ?= the bench check of $(REPORT_RUN)
-REPORT_BUILD := build/report
+REPORT_BUILD := build/report$(GRADE_SUFFIX)
 REPORT_THREADS := 2
+CORE_PERIOD_NS := $(shell python3 -c 'print($(CORE_PERIOD_PS) / 1000)')
 
-REPORT_RESULTS = $(REPORT_FLOW)/results/asap7/chengde_fdi/base
-REPORT_REPORTS = $(REPORT_FLOW)/reports/asap7/chengde_fdi/base
+# The 1.0 GHz grade writes every generated block. Another grade writes its
+# stage table, pass-through paths, clocks and supplies under markers of its
+# own, since the pins, scan chains and latency in cycles are the same.
+ifneq ($(GRADE),1000)
+REPORT_GRADE_BLOCKS := --suffix -$(GRADE) --blocks stages pass-through clocks power
+endif
+
+REPORT_RESULTS = $(REPORT_FLOW)/results/asap7/chengde_fdi/$(FLOW_VARIANT)
+REPORT_REPORTS = $(REPORT_FLOW)/reports/asap7/chengde_fdi/$(FLOW_VARIANT)
 
 .PHONY: report-doc report-bench report-paths
 
 # Worst path of each stage in full, from the stage balance report, in a
 # session set up by the run's own ORFS variables
-REPORT_OBJECTS = $(REPORT_FLOW)/objects/asap7/chengde_fdi/base
+REPORT_OBJECTS = $(REPORT_FLOW)/objects/asap7/chengde_fdi/$(FLOW_VARIANT)
 
 report-paths:
 	$(if $(REPORT_RUN),,$(error REPORT_RUN must name the run that built REPORT_FLOW))
@@ -36,6 +44,7 @@ report-doc: report-paths
 	  --flow $(REPORT_FLOW) --signoff $(REPORT_SIGNOFF) \
 	  --bench-logs $(BENCH_LOGS) --bench-source '$(BENCH_SOURCE)' \
 	  --paths $(REPORT_BUILD)/stage_paths.txt \
+	  --variant $(FLOW_VARIANT) --name chengde_fdi$(GRADE_SUFFIX) $(REPORT_GRADE_BLOCKS) \
 	  doc/latency.rst doc/integration.rst
 
 # The bench runs of design.json on the RTL, in Verilator, one at a time
@@ -53,8 +62,8 @@ report-bench:
 	for run in $(BENCH_RUNS); do \
 	  arguments=$${run//@/ }; name=$$(echo $$arguments | sed 's/+//g; s/ /,/g'); \
 	  log=$(REPORT_BENCH)/run.$$name.log; \
-	  echo "$(REPORT_BENCH)/obj/bench +verilator+seed+1 $$arguments +period_ns=1" > $$log.cmd; \
-	  timeout 300 $(REPORT_BENCH)/obj/bench +verilator+seed+1 $$arguments +period_ns=1 > $$log 2>&1 || true; \
+	  echo "$(REPORT_BENCH)/obj/bench +verilator+seed+1 $$arguments +period_ns=$(CORE_PERIOD_NS)" > $$log.cmd; \
+	  timeout 300 $(REPORT_BENCH)/obj/bench +verilator+seed+1 $$arguments +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || true; \
 	  if [ "$$(grep -v '^- ' $$log | grep . | tail -1)" = "BENCH PASS" ]; then echo "PASS $$name"; \
 	  else echo "FAIL $$name"; status=1; fi; \
 	done; \

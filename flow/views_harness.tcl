@@ -114,7 +114,7 @@ foreach net {VDD VSS} {
 # block's own tree propagated through the view's clock arcs. Ports then miss
 # by about the tree's latency, which the top level must allow for, so the
 # slack shows only that the arcs are read and timed.
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $::env(HARNESS_PERIOD) [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_input_delay 450 -clock clk [get_ports {conv_valid conv_data[*]}]

@@ -15,7 +15,6 @@ ARRIVAL_PS = 0.1
 CORNERS = {"slow": "SS", "fast": "FF"}
 MODES = ["func", "shift"]
 OBSTRUCTED = [f"M{n}" for n in range(1, 8)]
-ODB = "build/flow/results/asap7/chengde_fdi/base/6_final.odb"
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 
 failures = []
@@ -77,6 +76,8 @@ def main():
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--check", default="build/views/check")
     parser.add_argument("--signoff", default="build/signoff/chengde_fdi")
+    parser.add_argument("--odb", default="build/flow/results/asap7/chengde_fdi/base/6_final.odb",
+                        help="the final database as the sign-off configuration names it")
     arguments = parser.parse_args()
     views, check, signoff = Path(arguments.views), Path(arguments.check), Path(arguments.signoff)
 
@@ -87,7 +88,7 @@ def main():
         sys.exit(1)
     report = json.loads(text)
     figures = report.get("figures", {})
-    judged = report.get("inputs", {}).get(ODB)
+    judged = report.get("inputs", {}).get(arguments.odb)
     built = re.search(r"sha256 ([0-9a-f]{64})", manifest.splitlines()[0])
     judge("same database", judged is not None and built is not None and built[1] == judged,
           f"views of {built[1][:12] if built else 'no database'}, sign-off ({report.get('verdict')}) of {(judged or 'no database')[:12]}")

@@ -536,14 +536,14 @@ def replace_block(text, name, lines, path):
 
 def doc(arguments):
     flow = Path(arguments.flow)
-    results = flow / "results/asap7/chengde_fdi/base"
-    reports = flow / "reports/asap7/chengde_fdi/base"
+    results = flow / "results/asap7/chengde_fdi" / arguments.variant
+    reports = flow / "reports/asap7/chengde_fdi" / arguments.variant
     signoff = Path(arguments.signoff) / "report.json"
     if not signoff.exists():
         fail(f"no sign-off report at {signoff}")
     report = json.loads(signoff.read_text())
-    if report.get("name") != "chengde_fdi":
-        fail(f"{signoff} is not the report of chengde_fdi")
+    if report.get("name") != arguments.name:
+        fail(f"{signoff} is not the report of {arguments.name}")
 
     changed = changed_inputs(report)
     if changed:
@@ -577,10 +577,16 @@ def doc(arguments):
         arguments.integration: {"pins": pins_block(context), "clocks": clocks_block(context),
                                 "scan": scan_block(context), "power": power_block(context)},
     }
+    # A speed grade other than the released one writes the blocks that it
+    # names, each under its own marker
     for path, named in blocks.items():
+        if arguments.blocks:
+            named = {name: lines for name, lines in named.items() if name in arguments.blocks}
+        if not named:
+            continue
         text = Path(path).read_text()
         for name, lines in named.items():
-            text = replace_block(text, name, lines, path)
+            text = replace_block(text, name + arguments.suffix, lines, path)
         Path(path).write_text(text)
         print(f"wrote {', '.join(named)} into {path}")
 
@@ -597,6 +603,10 @@ def main():
     command.add_argument("--bench-logs", required=True, help="folder of run.NAME.log files of the bench")
     command.add_argument("--bench-source", required=True, help="which runs these logs come from")
     command.add_argument("--paths", required=True, help="scripts/report_paths.tcl's report")
+    command.add_argument("--variant", default="base", help="the build's flow variant")
+    command.add_argument("--name", default="chengde_fdi", help="the sign-off configuration's name")
+    command.add_argument("--suffix", default="", help="appended to the name of every block's marker")
+    command.add_argument("--blocks", nargs="*", help="the blocks to write, all where not given")
     command.add_argument("latency")
     command.add_argument("integration")
     arguments = parser.parse_args()
