@@ -664,3 +664,51 @@ builder balances it to every register and to the clock gates. Its wires are
 estimated with the M5 resistance. The SRAM clock pins hang on the gated
 branches of their banks. The port registers (converter, pass-through and
 stream output buffers) sit on ungated branches.
+
+Speed grades
+------------
+
+The block is built in two grades from the same RTL, outline, pins and M8
+and M9 straps. ``GRADE`` on the ``make`` command line picks one, and
+``constraints/grade_GRADE.tcl`` holds its core period, from which the mode
+files, synthesis's clock (``ABC_CLOCK_PERIOD_IN_PS``) and the stage balance
+target follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` in ``func``
+     - converter
+     - stage balance target
+     - M5 strap pitch
+     - sign-off configuration
+   * - 1000 (released)
+     - 1000 ps
+     - 3.0 GS/s
+     - 430 ps
+     - 5.4 um
+     - ``signoff/chengde_fdi.toml``
+   * - 1100
+     - 909 ps
+     - 3.3 GS/s
+     - 339 ps
+     - 2.7 um
+     - ``signoff/chengde_fdi_1100.toml``
+
+The port budgets are fixed in ns, so at 909 ps every port path has 91 ps
+less than at 1000 ps, and so does every path between registers. The router
+stages keep their delay at either period, so the stage balance target, the
+setup slack asked of the FFT stage registers, is the core period less
+570 ps: the FFT stages then end within 100 ps of the router stages at both
+grades (``flow/balance.tcl``).
+
+The workload's power rises with the clock by 1000/909, and the drop analysis
+takes 2.75 mW for each SRAM instead of 2.5. With the 1.0 GHz grid the VSS
+drop would reach about 1.97% in the north-east corner, against 2%, because
+the top rows of the SRAM band have no M6 straps and reach the nearest VSS M8
+strap only through 8 um of M5 (runs grade-0). The 1.1 GHz grade halves the
+M5 strap pitch to 2.7 um, which takes up under 12% of the M5 tracks, a layer
+that the signals use for 5% of its capacity. Its flow also leaves 20 ps of
+setup slack in timing repair and 40 ps in the hold pass, because its port
+paths lost up to 19 ps from the clock step to global routing (runs grade-1).
