@@ -20,9 +20,16 @@ endif
 ifeq ($(GRADE),1000)
 GRADE_SUFFIX :=
 FLOW_VARIANT := base
+GRADE_FLOW_ARGS :=
 else
 GRADE_SUFFIX := _$(GRADE)
 FLOW_VARIANT := $(GRADE)
+# The 1.1 GHz grade repairs hold to 20 ps instead of the flow's 15 ps: in
+# grade-2 hold at FF moved 10.1 ps from the clock step to the extracted
+# route and ended at +4.9 ps, under the release floor of 5 ps. It is set
+# here, beside the grade's other settings in flow/config.mk, so that the
+# stage keys of the 1.0 GHz grade stay as they are.
+GRADE_FLOW_ARGS := HOLD_SLACK_MARGIN=20
 endif
 DESIGN_JSON ?= design$(GRADE_SUFFIX).json
 FUNC_SDC ?= constraints/func$(GRADE_SUFFIX).sdc
@@ -51,6 +58,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FUNC_SDC=$(abspath $(FUNC_SDC)) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
+	$(GRADE_FLOW_ARGS) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -74,7 +82,7 @@ config_section = awk -v want=' $(1) ' '/^\# [A-Z]+$$/ { on = index(want, " " sub
 
 define write_key
 	@mkdir -p $(STAMPS)
-	@{ $(if $(2),cat $(2);) $(if $(1),sha256sum $(1);) $(call config_section,COMMON $(3)); echo '$(DONT_USE_CELLS)'; echo 'variant $(FLOW_VARIANT), core period $(CORE_PERIOD_PS) ps'; } > $@.new
+	@{ $(if $(2),cat $(2);) $(if $(1),sha256sum $(1);) $(call config_section,COMMON $(3)); echo '$(DONT_USE_CELLS)'; echo 'variant $(FLOW_VARIANT), core period $(CORE_PERIOD_PS) ps$(if $(GRADE_FLOW_ARGS),; $(GRADE_FLOW_ARGS))'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
