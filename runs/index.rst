@@ -194,6 +194,33 @@ give the figure.
      - 0
      - 59,464
      - 9,218
+   * - :doc:`grade-0`
+     - 1.1 GHz projection from signoff-9's database at 909 ps; no flow run
+     - -9.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`grade-1`
+     - 1.1 GHz grade, period alone, to global route
+     - +2.4
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 59,493
+     - 9,236
+   * - :doc:`grade-2`
+     - 1.1 GHz grade, M5 at 2.7 um and repair margins, to GDS; SIGNOFF FAIL (hold floor goal at FF)
+     - +29.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 59,484
+     - 9,236
 
 Records
 -------
@@ -219,3 +246,6 @@ Records
    recovery-1
    signoff-9
    release-1.2
+   grade-0
+   grade-1
+   grade-2
