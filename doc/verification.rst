@@ -6,6 +6,12 @@ The block is verified at its ports by the self-checking top-level testbench
 ``tests/unit`` and by the sign-off's function checks. This note records the
 mutants that the testbench does not catch and what answers them.
 
+The sign-off passes each grade's ``clk`` period to every run of the
+testbench (``+period_ns``): 1.0 ns for the 1.0 GHz grade and 0.909 ns for the
+1.1 GHz grade, whose design file is ``design_1100.json``. The testbench
+counts latency and throughput in cycles, so both grades answer to the same
+figures, and the power workload of each grade runs at its own clock.
+
 Mutant survivors
 ----------------
 

@@ -98,10 +98,17 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's tests, the four-state reset check, the unit benches, the
 sign-off function groups on the RTL (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the flow through placement with its checks and `signoff run --early`,
-and the floorplan check. `make signoff` builds the block to GDS, runs the whole sign-off and our own
+`mutants`), the 1.1 GHz grade's settings check and its bench at 909 ps, the
+flow of both grades through placement side by side with their checks and
+`signoff run --early`, and the floorplan check of both. `make signoff` builds the block to GDS, runs the whole sign-off and our own
 checks on the final design (`make own-checks`: stage balance, fanout, SLVT
 share, scan flush, four-state reset), and fails where either misses. `make views` writes the hand-off views ([doc/integration.rst](doc/integration.rst)), which `make signoff` builds first and reads back with `make views-check`.
+Every flow, sign-off and view target takes `GRADE=1100` for the 1.1 GHz
+grade, whose build lies in the flow variant `1100` beside the 1.0 GHz
+grade's (`build/flow/results/asap7/chengde_fdi/1100`, `build/views_1100`,
+`build/signoff/chengde_fdi_1100`); `GRADE=1000` is the default.
+`make class-slacks CLASS_STAGE=5_1_grt` gives the worst setup slack of each
+path class of a saved stage.
 `make mutant-proofs` runs the proofs of the mutants that survive the testbench
 ([doc/verification.rst](doc/verification.rst)) in 3 to 5 minutes, outside CI. Each flow stage reruns only when the content of its inputs
 changes.
@@ -113,12 +120,12 @@ changes.
 | `model/` | bit-exact Python reference model and vector generator |
 | `tests/` | model tests, unit benches, own checks' benches, vectors in `tests/cases/` |
 | `formal/` | proof harnesses of the register handshake and of the surviving mutants |
-| `constraints/` | SDC for `func` and `shift` |
+| `constraints/` | SDC for `func` and `shift`, the grades' core periods and the 1.1 GHz grade's mode files |
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock, routing hooks on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
-| `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush; cell and hold breakdown of a database |
+| `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush, grade settings, LEF of two grades; cell and hold breakdown, path classes and drop projection of a database |
 | `doc/` | specification, interface, units, design review, model and verification notes |
-| `views/` | abstract LEF and Liberty views of the block, as `make views` writes them |
+| `views/` | abstract LEF and Liberty views of the block, as `make views` writes them; the 1.1 GHz grade's in `views/1100/` |
 | `runs/` | run table and records |
 
 ## Tools
