@@ -44,7 +44,7 @@ report-doc: report-paths
 	  --flow $(REPORT_FLOW) --signoff $(REPORT_SIGNOFF) \
 	  --bench-logs $(BENCH_LOGS) --bench-source '$(BENCH_SOURCE)' \
 	  --paths $(REPORT_BUILD)/stage_paths.txt \
-	  --variant $(FLOW_VARIANT) --name chengde_fdi$(GRADE_SUFFIX) $(REPORT_GRADE_BLOCKS) \
+	  $(REPORT_GRADE_BLOCKS) --variant $(FLOW_VARIANT) --name chengde_fdi$(GRADE_SUFFIX) \
 	  doc/latency.rst doc/integration.rst
 
 # The bench runs of design.json on the RTL, in Verilator, one at a time

@@ -221,6 +221,24 @@ give the figure.
      - 0
      - 59,484
      - 9,236
+   * - :doc:`grade-3`
+     - 1.1 GHz grade, hold repaired to 20 ps, clean checkout to GDS; SIGNOFF PASS
+     - +32.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 64,461
+     - 9,744
+   * - :doc:`release-1.3`
+     - both grades from clean checkouts, make signoff and --release
+     - +81.2 / +32.2
+     - 0
+     - +8.7 / +8.5
+     - 0
+     - 0
+     - 59,464 / 64,461
+     - 9,218 / 9,744
 
 Records
 -------
@@ -249,3 +267,5 @@ Records
    grade-0
    grade-1
    grade-2
+   grade-3
+   release-1.3

@@ -15,3 +15,19 @@ chengde_fdi,setup_slack_ns,0.081243
 chengde_fdi,synth_cells,56113
 chengde_fdi,timed_endpoints,46295
 chengde_fdi,wire_length_um,320765
+chengde_fdi_1100,bench_frame_interval_cycles,16
+chengde_fdi_1100,bench_latency_cycles,36
+chengde_fdi_1100,bench_latency_spread_cycles,0
+chengde_fdi_1100,cell_area_um2,9743.67
+chengde_fdi_1100,core_area_um2,19327.1
+chengde_fdi_1100,die_area_um2,20579.6
+chengde_fdi_1100,excepted_endpoints,332
+chengde_fdi_1100,exceptions,11
+chengde_fdi_1100,hold_slack_ns,0.008454
+chengde_fdi_1100,max_delays_ns,0.909
+chengde_fdi_1100,period_ns,0.909
+chengde_fdi_1100,power_mw,73.1096
+chengde_fdi_1100,setup_slack_ns,0.032161
+chengde_fdi_1100,synth_cells,56113
+chengde_fdi_1100,timed_endpoints,46295
+chengde_fdi_1100,wire_length_um,350106

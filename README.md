@@ -7,71 +7,80 @@ transforms each frame with a pipelined 64-point FFT, and writes each bin through
 a programmable bin map into the buffers of four subcarriers (eight 128x64
 two-port SRAMs). Four valid/ready streams read the buffers back, each delayed by
 0 to 30 frames. A 320-bit transmit bus crosses the block through two register
-stages. The block is hardened flat on ASAP7 with the core clock at 1.0 GHz and
-an APB slave at 100 MHz.
+stages. The block is hardened flat on ASAP7 with the core clock at 1.0 GHz, and
+in a second speed grade at 1.1 GHz, and an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-Release 1.2, **signed off**. All figures below come from run
-[signoff-9](runs/signoff-9.rst), the release run
-([runs/release-1.2.rst](runs/release-1.2.rst)): `make final` and `make views`
-from a clean checkout of commit a9a05fa, then `make signoff
-SIGNOFF_ARGS=--record` at commit f207305 on that build (the commit between
-adds only the Liberty views it built, no input of a flow stage). The
-sign-off gives SIGNOFF PASS (29 groups passed), and `signoff run --release`
-on the same build gives SIGNOFF PASS (30 passed). Every own check passes,
-the stage balance among them (71.9 ps against 100 ps). Release 1.2 has 12%
-fewer cells than 1.1, 5% less cell area and 1.5 mW less power at TT
-([doc/release-1.2.rst](doc/release-1.2.rst)). Release 1.1 builds from a
-checkout of commit 569561b.
+Release 1.3, **signed off** in two speed grades: the 1.0 GHz grade of
+release 1.2, unchanged, and a 1.1 GHz grade (909 ps, `GRADE=1100`) for a
+converter at 3.3 GS/s, with the same RTL, outline and pins. The figures
+below come from the release run ([runs/release-1.3.rst](runs/release-1.3.rst)):
+each grade built from a clean clone of main with an empty build folder,
+then `make signoff` (1.0 GHz) and `make signoff GRADE=1100
+SIGNOFF_ARGS=--record` (1.1 GHz) and `signoff run --release` for each on its
+build, all at commit 9d78735. The 1.0 GHz grade's database equals that of
+run [signoff-9](runs/signoff-9.rst), and the 1.1 GHz grade's is run
+[grade-3](runs/grade-3.rst). Both give SIGNOFF PASS at `make signoff`
+(30 and 29 groups passed) and at `--release` (30 passed each), and every
+own check passes on both ([doc/release-1.3.rst](doc/release-1.3.rst)).
+Release 1.2 is the 1.0 GHz grade of 1.3; release 1.1 builds from a checkout
+of commit 569561b.
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +81.2 ps (func), +411.4 ps (shift) | signoff-9 |
-| hold at SS and FF | no negative slack | +22.6 ps at SS, +8.7 ps at FF | signoff-9 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | signoff-9 |
-| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | in the SDC; `signoff` clocks (port-register skew 18.7 ps in func) passes | signoff-9 |
-| clock slew at TT | at most 60 ps | 24.8 ps | signoff-9 |
-| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | bench in signoff-9 |
-| throughput | one frame every 16 cycles | 16 cycles | bench in signoff-9 |
-| stage balance | worst paths within 100 ps | 71.9 ps spread of worst slacks (own check) | signoff-9 |
-| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 30 (map lookup), 20 (twiddle), 14 (FFT control) | signoff-9 |
-| SLVT share | at most 32% of cells | 13.0% | signoff-9 |
-| starting utilization, outline | 52%, about 1.6:1, long side west to east; die at most 20,580 um² | 51.9%, die 179.766 x 114.480 um = 20,580 um² (1.57:1) | signoff-9 |
-| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing passes (0 items) | signoff-9 |
-| static IR drop | 2% per rail, 2.5 mW per SRAM | 1.29% VDD, 1.79% VSS (estimate: typical-only SRAM view) | signoff-9 |
-| size | about 48,000 cells | 56,113 synthesized, 59,464 after routing (67,844 in 1.1) | signoff-9 |
-| power at TT | (reported) | 66.6 mW (68.1 mW in 1.1), of it 30.9 mW the SRAMs' stated figure | signoff-9 |
+| core clock in `func` | 1.0 GHz; 909 ps for the 1.1 GHz grade | 1000 ps | 909 ps |
+| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +81.2 ps (func), +411.4 ps (shift) | +32.2 ps (func), +330.6 ps (shift) |
+| hold at SS and FF | no negative slack; project floor +5 ps | +22.6 ps at SS, +8.7 ps at FF | +32.0 ps at SS, +8.5 ps at FF |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | in the SDC, `signoff` sdc passes |
+| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | met; port-register skew 18.7 ps (limit 50) | met; port-register skew 15.9 ps (limit 45.5) |
+| clock slew at TT | at most 60 ps | 24.8 ps | 28.4 ps |
+| latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | 36 cycles, spread 0 |
+| throughput | one frame every 16 cycles | 16 cycles | 16 cycles |
+| stage balance | worst paths within 100 ps | 71.9 ps (own check) | 74.5 ps (own check) |
+| fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 14, 20, 30 | 14, 20, 30 |
+| SLVT share | at most 32% of cells | 13.0% | 12.1% |
+| outline | die at most 20,580 um², about 1.6:1 | 179.766 x 114.480 um (1.57:1) | the same, with the same pins (`scripts/compare_lef.py`) |
+| routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing passes | M2 to M7, `signoff` routing passes |
+| static IR drop | 2% per rail, 2.5 mW per SRAM (2.75 mW at 1.1 GHz) | 1.29% VDD, 1.79% VSS | 0.69% VDD, 0.71% VSS |
+| size | about 48,000 cells | 56,113 synthesized, 59,464 after routing | 56,113 synthesized, 64,461 after routing |
+| power at TT | (reported) | 66.6 mW, of it 30.9 mW the SRAMs' | 73.1 mW, of it 33.5 mW the SRAMs' |
 
-The bench figures come from the `bench` check of the same run. Figures that
-rest on the SRAM's typical-only timing view (derated by 10%) are estimates.
+The bench figures come from the `bench` check of each grade's run, which
+passes the grade's period to the testbench. Figures that rest on the SRAM's
+typical-only timing view (derated by 10%) are estimates, the drop among
+them.
 
 ## Status
 
-Closed: every target of the table, timing in both modes at every corner,
-routing, DRC and LVS, IR drop, the stage balance, the hand-off views, read
-back against the sign-off's figures within 0.02 ps (`make views-check`), and
-the three surviving mutants, each proved equivalent by `make mutant-proofs`
-([doc/verification.rst](doc/verification.rst); `bc_start` in `func` only).
-`signoff/pending` is empty. The recovery of 1.2 is closed: the breakdown of
-1.1's cells and power ([recovery-0](runs/recovery-0.rst)), the fixes at the
-causes it found (hold repair with the kit's hold buffers, port buffers that
-take their registers' hold, scan chains stitched again after the tree;
-[recovery-1](runs/recovery-1.rst)), and the release run with 59,472 cells
-against the target of 61,000, the SRAMs among them.
+Closed: every target of the table in both grades, timing in both modes at
+every corner, routing, DRC and LVS, IR drop, the stage balance, the hand-off
+views of both grades, read back against the sign-off's figures within
+0.03 ps (`make views-check`), and the three surviving mutants, each proved
+equivalent by `make mutant-proofs` ([doc/verification.rst](doc/verification.rst);
+`bc_start` in `func` only). `signoff/pending` is empty. The 1.1 GHz grade
+took a projection and three builds: the projection from 1.2's database
+([grade-0](runs/grade-0.rst)), the period alone to global route
+([grade-1](runs/grade-1.rst)), denser M5 straps and repair margins to GDS,
+which missed the 5 ps hold floor by 0.1 ps ([grade-2](runs/grade-2.rst)),
+and hold repaired to 20 ps ([grade-3](runs/grade-3.rst)).
 
-Known weaknesses, measured in signoff-9: hold at FF is +8.7 ps at sign-off
-and 5.0 ps in the flow's own timing, on a pass-through input port register,
-and hold moves from the clock step to the extracted route by up to 12.4 ps
-at its 0.1% point, more than the 15 ps margin leaves above a 5 ps floor; the
-VSS drop reaches 1.79% in the north-east corner; the SRAM's timing view is
-typical-only, so figures that rest on it are estimates; the 5,126 inverters
-on flop outputs stay, since the one mapping that removes them stores
-registers in complement and fails the sign-off's `rtl` check; the detailed
-router does not hold M4's end-of-line keep-out against the SRAM pins by
-itself, and the pin keep-out covers only the via pads in front of them.
+Known weaknesses: hold at FF is +8.7 ps (1.0 GHz) and +8.5 ps (1.1 GHz) at
+sign-off, a few ps above the project's 5 ps floor, and hold moves by about
+10 ps from the clock step to the extracted route; the 1.1 GHz grade's 20 ps
+hold margin costs it 4,977 cells, mostly hold buffers, against grade-2, and
+its pass-through inputs end with 30 ps of setup and their hold held back by
+the hold pass's setup guard; the 1.0 GHz grade's VSS drop reaches 1.79% in
+the north-east corner (the 1.1 GHz grade's denser M5 straps are not in the
+1.0 GHz grade, which is built exactly as released); the SRAM's timing view
+is typical-only, so figures that rest on it are estimates; the 5,126
+inverters on flop outputs stay, since the one mapping that removes them
+stores registers in complement and fails the sign-off's `rtl` check; the
+detailed router does not hold M4's end-of-line keep-out against the SRAM
+pins by itself, and the pin keep-out covers only the via pads in front of
+them.
 
 RTL freeze: the RTL is frozen. Its outline is a die of 179.766 x 114.480 um
 (20,580 um², the locked `die_area_um2` goal) around a core of 175.446 x
@@ -79,16 +88,18 @@ RTL freeze: the RTL is frozen. Its outline is a die of 179.766 x 114.480 um
 
 ## Hand-off views
 
-`make views` writes into `build/views`, from the final database: the GDS, an
+`make views` writes into `build/views` (`build/views_1100` with
+`GRADE=1100`), from the final database: the GDS, an
 abstract LEF, Liberty views at SS and FF in `func` (one session a corner),
 the routed scan-inserted netlist with its 16 chains, the SPEF of each corner
 and a stand-alone SDC for each mode and corner with the port budgets as
-numbers. The LEF and the two Liberty views are committed under `views/`, and
-the sign-off's `rebuilt` check compares them with those just built.
+numbers. The LEF and the two Liberty views are committed under `views/` and
+`views/1100/`, and the sign-off's `rebuilt` check compares them with those
+just built.
 [doc/integration.rst](doc/integration.rst) gives the pins, budgets, resets,
 scan chains and supplies, [doc/latency.rst](doc/latency.rst) the latency and
-stage balance, and [doc/release-1.2.rst](doc/release-1.2.rst) the release
-notes ([doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst) for the earlier ones).
+stage balance, and [doc/release-1.3.rst](doc/release-1.3.rst) the release
+notes ([doc/release-1.2.rst](doc/release-1.2.rst), [doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst) for the earlier ones).
 
 ## Using the repository
 
