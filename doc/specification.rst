@@ -711,4 +711,7 @@ strap only through 8 um of M5 (runs grade-0). The 1.1 GHz grade halves the
 M5 strap pitch to 2.7 um, which takes up under 12% of the M5 tracks, a layer
 that the signals use for 5% of its capacity. Its flow also leaves 20 ps of
 setup slack in timing repair and 40 ps in the hold pass, because its port
-paths lost up to 19 ps from the clock step to global routing (runs grade-1).
+paths lost up to 19 ps from the clock step to global routing (runs grade-1),
+and repairs hold to 20 ps instead of 15 ps, because hold at FF moved 10 ps
+from the clock step to the extracted route and ended under the 5 ps floor
+with 15 ps (runs grade-2).
