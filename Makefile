@@ -106,7 +106,7 @@ $(STAMPS)/pdn.key: $(STAMPS)/floorplan.done FORCE
 	$(call write_key,flow/setup.tcl flow/pdn.tcl,$<,POWER)
 
 $(STAMPS)/place.key: $(STAMPS)/pdn.done FORCE
-	$(call write_key,flow/setup.tcl flow/scan_stitch.tcl flow/place.tcl flow/balance.tcl flow/place_balance.tcl flow/place_repair.tcl scripts/check_stage_balance.py,$<,PLACEMENT)
+	$(call write_key,flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place.tcl flow/balance.tcl flow/place_balance.tcl flow/place_repair.tcl scripts/check_stage_balance.py,$<,PLACEMENT)
 
 # The placement checks gate the clock step but are no input of it, so that
 # an edit of the sign-off configuration reruns the checks alone.

@@ -80,7 +80,7 @@ export PDN_M5_PITCH = 2.7
 endif
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # The FFT stage registers take the balance target of flow/balance.tcl for
 # global placement and for one setup repair after the placement repair.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_balance.tcl

@@ -68,6 +68,25 @@ name = ["clk", "pclk", "rst_n", "presetn", "scan_*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# HOLD FLOOR
+# The release floor of the project: hold slack of at least 5 ps at SS and FF
+# in both modes, so that the thin hold margin of the flow stays visible.
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
 # HAND-OFF VIEWS
 # make views writes these from the final database, and make signoff builds
 # them ahead of this run.
