@@ -8,9 +8,7 @@ source $::env(FLOW_DIR)/pin_keepout.tcl
 proc fdi::eco_route_open {} {
   remove_fillers
   fdi::keepout_add
-  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-  }
+  source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 }
 
@@ -77,14 +75,14 @@ proc fdi::eco_route_close {insts nets drc_report} {
   return [dict keys $cleared]
 }
 
-# Detailed routing with the flow's settings of the routing stage. On a
+# Detailed routing with the flow's settings of the routing stage, on the
+# layers of the platform's FASTROUTE_TCL, which eco_route_open reads. On a
 # routed database the router can stop with DRT-1231 (a pin without an
 # access point) on nets that no edit touched. Their wires are cleared too
 # and the router runs again. Returns those nets.
 proc fdi::eco_detailed_route {drc_report} {
   set block [ord::get_db_block]
-  set arguments [list -output_drc $drc_report \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  set arguments [list -output_drc $drc_report]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments OR_K -or_k 1
