@@ -120,7 +120,7 @@ $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
 	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/route_release.tcl,$<,ROUTING)
 
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
-	$(call write_key,flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/write_def.tcl scripts/check_stage_balance.py scripts/compare_wires.py,$<,ECO)
+	$(call write_key,flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/pin_keepout.tcl flow/hold_repair.tcl flow/write_def.tcl scripts/check_stage_balance.py scripts/compare_wires.py,$<,ECO)
 
 $(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
 	$(call write_key,flow/final.tcl,$<,FINISHING)
@@ -164,15 +164,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 
 # The ECO reads the routed and filled database and writes 5_route.odb, so it
 # can run again without another detailed route.
-# Extraction and the swaps run in sessions of their own, and the routing of
-# every net is compared before and after.
+# Extraction, the swaps and the hold repair run in sessions of their own.
+# The swaps write 5_4_twin.odb, whose routing must equal that of
+# 5_3_fillcell.odb net by net. The hold repair then routes only the nets
+# that its buffers touch.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key | vars
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 	$(ORFS_ENV) WRITE_DEF_ODB=$(RESULTS)/5_3_fillcell.odb WRITE_DEF_OUT=$(OBJECTS)/5_3_fillcell.def $(OPENROAD) $(CURDIR)/flow/write_def.tcl
-	$(ORFS_ENV) WRITE_DEF_ODB=$(RESULTS)/5_route.odb WRITE_DEF_OUT=$(OBJECTS)/5_4_eco.def $(OPENROAD) $(CURDIR)/flow/write_def.tcl
-	python3 scripts/compare_wires.py $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_eco.def 2>&1 | tee $(LOGS)/5_4_eco_wires.log
-	rm -f $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_eco.def
+	$(ORFS_ENV) WRITE_DEF_ODB=$(RESULTS)/5_4_twin.odb WRITE_DEF_OUT=$(OBJECTS)/5_4_twin.def $(OPENROAD) $(CURDIR)/flow/write_def.tcl
+	python3 scripts/compare_wires.py $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_twin.def 2>&1 | tee $(LOGS)/5_4_eco_wires.log
+	rm -f $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_twin.def
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_4_eco_hold.log
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key

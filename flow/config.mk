@@ -108,7 +108,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_release.tcl
 
 # ECO
-# flow/eco.tcl balances the stages on the routed database
+# flow/eco.tcl balances the stages on the routed database, and
+# flow/eco_hold.tcl repairs hold on it with the extracted parasitics.
+export ECO_HOLD_MARGIN = 10
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -235,4 +235,4 @@ dict for {stage slack} $after {
   }
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_twin.odb
