@@ -110,6 +110,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_release.tcl
 # ECO
 # flow/eco.tcl balances the stages on the routed database, and
 # flow/eco_hold.tcl repairs hold on it with the extracted parasitics.
+# A repair to 10 ps at FF ended at 9.2 ps once its buffers were routed and
+# extracted, and at 10.3 ps in the sign-off, 5.3 ps above the floor. More
+# margin puts more hold buffers on the stream ready inputs, whose setup at
+# SS the 10 ps repair already took from 81 to 27 ps.
 export ECO_HOLD_MARGIN = 10
 
 # FINISHING
