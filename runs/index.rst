@@ -239,6 +239,15 @@ give the figure.
      - 0
      - 59,464 / 64,461
      - 9,218 / 9,744
+   * - :doc:`eco-hold-1`
+     - 1.0 GHz grade, hold repaired on the routed database, to GDS; routing and slack pass
+     - +27.3
+     - 0
+     - +10.3
+     - 
+     - 0
+     - 59,564
+     - 9,228
 
 Records
 -------
@@ -269,3 +278,4 @@ Records
    grade-2
    grade-3
    release-1.3
+   eco-hold-1
