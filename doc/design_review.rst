@@ -1,13 +1,15 @@
 Chengde-FDI design review
 =========================
 
-The plan was read by reviewers who had only the requirements and the plan,
-and who worked concrete cases through it. A second reading added cases D1 to
-D4. The move of the write-port selects into the router's broadcast cycle was
-read the same way and added D5. Each row gives the failing case, its severity, the fix now in
-:doc:`specification`, and the bench run or flow run that covers it. Bench
-runs are named by their ``+test`` plusarg. Every run named here passes on the
-RTL and on both netlists (run signoff-4 in runs/).
+The plan was read with only the requirements and the plan at hand, working
+concrete cases through it. A second reading added cases D1 to D4. The move
+of the write-port selects into the router's broadcast cycle was read the
+same way and added D5, and the plan for spare cells and the metal-only ECO
+stage of release 1.4 added S1 to S5. Each row gives the failing case, its
+severity, the fix now in :doc:`specification`, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` plusarg. Every bench
+run named here passes on the RTL and on both netlists (run signoff-4 in
+runs/).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +165,50 @@ RTL and on both netlists (run signoff-4 in runs/).
        difference); that scratch bench is not kept.
      - router and bank unit bench ``tests/unit/bank``, bench
        ``test=conflicts``, ``test=programming``
+   * - S1
+     - A register added by a metal-only ECO takes a spare flop on an
+       ungated branch while the flops that it talks to sit behind clock
+       gates, so a short new path through one or two spare gates misses
+       hold at FF, and a frozen base allows no new hold buffer.
+     - high
+     - Every cluster holds three of the design's hold buffers as spares.
+     - the ECO rehearsal (runs/rehearsal-1.rst), judged at FF against the
+       5 ps hold floor
+   * - S2
+     - The ECO stage starts from the final database, where the track
+       obstructions in front of the SRAM pins are gone, and the detailed
+       router does not hold M4's end-of-line keep-out by itself (signoff-7).
+     - medium
+     - The ECO stage adds the pin keep-out before its incremental route and
+       removes it after, with signals on M2 to M7, and the rehearsal routes
+       in an SRAM channel.
+     - ``routing`` of the rehearsal's sign-off run (runs/rehearsal-1.rst)
+   * - S3
+     - Both grades are rebuilt from placement, so hold moves again by about
+       10 ps from the clock step to the extracted route, and at a 15 ps
+       margin grade-2 ended at +4.9 ps, under the 5 ps floor that becomes a
+       goal of both configurations.
+     - medium
+     - The routed ECO stage repairs hold on the routed database with its
+       extracted parasitics (``flow/eco_hold.tcl``). The 1.0 GHz grade's
+       drop is read again at its new power.
+     - the goals and ``ir`` of both grades' release runs
+       (runs/release-1.4.rst)
+   * - S4
+     - A rehearsal that runs only some checks misses what a metal-only ECO
+       fails most often (the hold floor, DRC and LVS of the new GDS,
+       electrical checks on rerouted nets), and a change that moves one
+       inverter's load uses no spare flop.
+     - medium
+     - The rehearsal clones an ungated register in an SRAM channel onto a
+       spare flop and runs its whole sign-off configuration.
+     - runs/rehearsal-1.rst
+   * - S5
+     - With every spare flop on ``clk``, an ECO on the APB side would need a
+       ``pclk`` flop, and moving one would change the tree and put a
+       ``pclk`` flop on a ``clk`` chain.
+     - medium
+     - A ``pclk`` cluster beside the APB slave has two spare flops clocked
+       from ``pclk`` and stitched into chain 15.
+     - the inventory of ``scripts/check_spares.py`` and the scan flush in
+       the release runs (runs/release-1.4.rst)

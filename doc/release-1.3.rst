@@ -46,7 +46,9 @@ of its own. Every other difference follows from three trial builds
   stream ready inputs from +9.0 ps to +31.9 ps (the port buffer of a ready
   input had become a hold cell); the third answers the
   +4.9 ps of FF hold that grade-2 ended with, under the 5 ps floor.
-- Vt: no change. SLVT stays at 13.0% of the cells.
+- Vt: no change to the Vt rules. The SLVT share is 12.1% of the cells,
+  against 13.0% in the 1.0 GHz grade, because the 20 ps hold repair adds
+  LVT hold buffers (own check of grade-3).
 - Clock: the tree is built as for the 1.0 GHz grade. The stage balance
   target follows the period (339 ps against 430 ps).
 

@@ -665,6 +665,83 @@ estimated with the M5 resistance. The SRAM clock pins hang on the gated
 branches of their banks. The port registers (converter, pass-through and
 stream output buffers) sit on ungated branches.
 
+Spare cells
+~~~~~~~~~~~
+
+Both grades carry clusters of spare cells in their base layers, so that a
+change after the base is fixed can be made in metal alone. The clusters
+stand on a regular grid of 10 by 7 nodes over the core, 17.5 um apart in x
+and 15.7 um in y, which covers the FFT region, the router, the strip south
+of the SRAM row, the edge columns and the channels between the SRAMs. A node
+that falls inside an SRAM, its halo or the 2.16 um around it that keeps the
+pin columns clear moves to the nearest free place, which puts four clusters
+in each channel and two in each edge column. Every free site then lies
+within 16.6 um of a cluster's centre, and every standard cell within 20 um
+of a spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell (LVT)
+     - in each clk cluster
+     - serves
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1``
+     - 2
+     - a new register bit, or a clone of a loaded one
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - an address decode, a gate in a control path
+   * - ``aoi0``, ``oai0``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a read-back mux bit, an enable with two terms
+   * - ``xor0``
+     - ``XOR2x1``
+     - 1
+     - an inverted select under a control bit
+   * - ``inv0``, ``inv1``, ``buf0``
+     - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - an inverted select, a repeater
+   * - ``hold0``, ``hold1``, ``hold2``
+     - ``HB4xp67``, ``HB4xp67``, ``HB2xp67``
+     - 3
+     - hold delay on a new short path
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - a changed constant, and the inputs of the cluster's spares
+
+The hold buffers are the ones that hold repair uses in the base. A new
+register takes a flop from an ungated branch while the flops that it talks
+to may sit behind clock gates, and those arrivals differ by tens of ps, so a
+short path through one or two spare gates needs hold delay at FF that a
+frozen base can only take from spares. The platform bars the ``xp`` sizes
+from the resizer, and the spares use them as the hold repair does.
+
+The gates' inputs sit on their cluster's TIEHI (``nand``, ``aoi``) or
+TIELO (all others), never on the rails, so that an ECO cuts a tie net in
+metal. Their outputs are open, and gates and ties are ``dont_touch``. The
+spare flops have D on the cluster's TIELO and are clocked from the ungated
+trunk of ``clk``. They are left free of ``dont_touch``, because the tree
+builder stops at a ``dont_touch`` sink. They are stitched into the chain of
+their place, so the scan flush covers them and a used spare stays
+scannable. One more cluster, ``spare_apb``, stands at the centre of the APB
+slave's flops, with its two flops clocked from ``pclk`` in chain 15, so
+that a change on the APB side does not put a ``pclk`` flop on a ``clk``
+chain.
+
+``flow/spares.tcl`` inserts the 71 clusters (1,207 cells, 147 um², about
+1.6% of the cell area) after global placement, FIRM on legal sites, before
+detailed placement, the tree and the scan order, with the same recipe in
+both grades. ``make spare-list`` writes the list with every place, which is
+committed as ``views/spares.csv`` and ``views/1100/spares.csv``.
+``scripts/check_spares.py`` holds the final database to that list in
+``make own-checks``.
+
 Speed grades
 ------------
 

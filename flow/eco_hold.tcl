@@ -82,7 +82,7 @@ if {[llength $rerouted] > 0} {
   set route_violations [regexp -all -line {^\s*violation type:} [read $drc]]
   close $drc
   if {$route_violations > 0} {
-    utl::warn FLW 966 "$route_violations routing violations after the hold ECO"
+    utl::warn FLW 1036 "$route_violations routing violations after the hold ECO"
   }
 
   define_process_corner -ext_model_index 0 X

@@ -23,7 +23,7 @@ proc fdi::eco_route_close {insts nets drc_report} {
   foreach name $insts {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      utl::error FLW 960 "no instance $name in the block"
+      utl::error FLW 1030 "no instance $name in the block"
     }
     dict set edited $name $inst
   }
@@ -53,7 +53,7 @@ proc fdi::eco_route_close {insts nets drc_report} {
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 961 "no net $name in the block"
+      utl::error FLW 1031 "no net $name in the block"
     }
     dict set cleared $name $net
   }
@@ -63,7 +63,7 @@ proc fdi::eco_route_close {insts nets drc_report} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 962 "[dict size $edited] instances legalised, [dict size $cleared] nets cleared for routing"
+  utl::info FLW 1032 "[dict size $edited] instances legalised, [dict size $cleared] nets cleared for routing"
 
   global_route -end_incremental
   set cleared [dict merge $cleared [fdi::eco_detailed_route $drc_report]]
@@ -135,9 +135,9 @@ proc fdi::eco_detailed_route {drc_report} {
       }
     }
     if {$found == 0} {
-      utl::error FLW 963 "detailed_route stopped with DRT-1231 on no net that can be cleared"
+      utl::error FLW 1033 "detailed_route stopped with DRT-1231 on no net that can be cleared"
     }
-    utl::warn FLW 964 "detailed_route stopped with DRT-1231: $found more nets cleared, attempt [expr {$attempt + 1}]"
+    utl::warn FLW 1034 "detailed_route stopped with DRT-1231: $found more nets cleared, attempt [expr {$attempt + 1}]"
   }
-  utl::error FLW 965 "detailed_route stopped with DRT-1231 three times"
+  utl::error FLW 1035 "detailed_route stopped with DRT-1231 three times"
 }
