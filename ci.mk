@@ -3,9 +3,9 @@
 # need no layout, then the flow through placement with its checks.
 CI_BUILD := build/ci
 
-.PHONY: ci ci-model ci-units ci-function ci-reset ci-grade ci-place ci-floorplan
+.PHONY: ci ci-model ci-units ci-function ci-reset ci-grade ci-place ci-floorplan ci-spares
 
-ci: ci-model ci-reset ci-units ci-function ci-grade ci-place ci-floorplan
+ci: ci-model ci-reset ci-units ci-function ci-grade ci-place ci-floorplan ci-spares
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -42,3 +42,12 @@ ci-place:
 ci-floorplan: ci-place
 	python3 scripts/check_floorplan.py $(RESULTS)/2_1_floorplan_sized.odb $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py $(GRADE_RESULTS_1100)/2_1_floorplan_sized.odb $(GRADE_RESULTS_1100)/3_place.odb
+
+# The spares as placed must equal the committed lists, and the spare check
+# must fail on spoilt copies of the placed database.
+ci-spares: ci-place
+	python3 scripts/check_spares.py $(RESULTS)/3_place.odb views/spares.csv --placed $(REPORTS)/3_spares.csv \
+	  --chains $(REPORTS)/3_scan_chains.txt
+	python3 scripts/check_spares.py $(GRADE_RESULTS_1100)/3_place.odb views/1100/spares.csv \
+	  --placed $(WORK)/reports/asap7/chengde_fdi/1100/3_spares.csv --chains $(WORK)/reports/asap7/chengde_fdi/1100/3_scan_chains.txt
+	tests/check_spares/run.sh $(RESULTS)/3_place.odb views/spares.csv
