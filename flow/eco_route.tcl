@@ -80,11 +80,12 @@ proc fdi::eco_route_close {insts nets drc_report} {
 # Detailed routing with the flow's settings of the routing stage. On a
 # routed database the router can stop with DRT-1231 (a pin without an
 # access point) on nets that no edit touched. Their wires are cleared too
-# and the router runs again. Returns those nets.
+# and the router runs again. Returns those nets. The layers are those of
+# set_routing_layers in FASTROUTE_TCL: detailed_route refuses its own layer
+# options as deprecated (DRT-0509).
 proc fdi::eco_detailed_route {drc_report} {
   set block [ord::get_db_block]
-  set arguments [list -output_drc $drc_report \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  set arguments [list -output_drc $drc_report]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments OR_K -or_k 1
