@@ -261,3 +261,4 @@ include ci.mk
 include handoff.mk
 include report.mk
 include formal.mk
+include eco.mk
