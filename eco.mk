@@ -34,15 +34,12 @@ eco-check-name:
 	@test -f $(ECO_DIR)/change.tcl || { echo "no $(ECO_DIR)/change.tcl"; exit 1; }
 	@mkdir -p $(ECO_STAMPS)
 
-$(ECO_STAMPS)/source.key: FORCE | eco-check-name
-	$(call write_key,$(ECO_PATCHES),,)
-
-$(ECO_STAMPS)/route.key: $(STAMPS)/final.done FORCE | eco-check-name
-	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_report.tcl $(ECO_DIR)/change.tcl,$<,)
-
 # RTL AND BENCH PATCH
 # A fresh copy of the committed sources, patched. An ECO without a patch
 # leaves the copy empty.
+$(ECO_STAMPS)/source.key: FORCE | eco-check-name
+	$(call write_key,$(ECO_PATCHES),,)
+
 $(ECO_STAMPS)/source.done: $(ECO_STAMPS)/source.key
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -54,17 +51,33 @@ $(ECO_STAMPS)/source.done: $(ECO_STAMPS)/source.key
 # The first session reads the base's final database and parasitics, runs
 # the change script and the hold pass on spare hold buffers. The second
 # routes the touched nets and writes 6_1_fill of the new variant, and the
-# third extracts it and reports the touched paths. The SDC is the base's.
-$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.key $(ECO_STAMPS)/source.done | vars
+# third extracts it and reports the touched paths. Each session has a key of
+# its own, so that a new report does not route again. The SDC is the base's.
+$(ECO_STAMPS)/change.key: $(STAMPS)/final.done FORCE | eco-check-name
+	$(call write_key,flow/setup.tcl flow/hold_repair.tcl flow/metal_eco.tcl $(ECO_DIR)/change.tcl,$<,)
+
+$(ECO_STAMPS)/route.key: $(ECO_STAMPS)/change.done FORCE
+	$(call write_key,flow/setup.tcl flow/pin_keepout.tcl flow/eco_route.tcl flow/metal_eco_route.tcl,$<,)
+
+$(ECO_STAMPS)/report.key: $(ECO_STAMPS)/route.done FORCE
+	$(call write_key,flow/setup.tcl flow/metal_eco_report.tcl,$<,)
+
+$(ECO_STAMPS)/change.done: $(ECO_STAMPS)/change.key $(ECO_STAMPS)/source.done | vars
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_OBJECTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ENV) $(OPENROAD) $(CURDIR)/flow/metal_eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_change.log
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.key
 	$(ECO_ENV) $(OPENROAD) $(CURDIR)/flow/metal_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+$(ECO_STAMPS)/report.done: $(ECO_STAMPS)/report.key
 	$(ECO_ENV) $(OPENROAD) $(CURDIR)/flow/metal_eco_report.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_report.log
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
-$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/route.done
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/report.done
 	$(ECO_ORFS) do-6_report do-6_final.sdc do-gds
 	sha256sum $< | cut -d ' ' -f 1 > $@
 

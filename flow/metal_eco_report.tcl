@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/setup.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
@@ -47,7 +48,7 @@ set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_
 set change [open $::env(REPORTS_DIR)/6_0_eco_change.rpt]
 set lines [split [string trim [read $change]] "\n"]
 close $change
-lappend lines "nets rerouted [llength $rerouted], routing violations $route_violations, antenna violations $antenna_violations" \
+lappend lines "nets cleared and routed again [llength $rerouted], routing violations $route_violations, antenna violations $antenna_violations" \
   "" [format "%-28s %10s %10s %10s %10s" "worst slack, ps" "setup SS" "setup FF" "hold SS" "hold FF"]
 set short 0
 foreach {title nets} [list "whole block" {} "paths through touched nets" $timed] {

@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/eco_route.tcl
 load_design 6_0_eco_change.odb 5_route.sdc
 
 # ECO, second session: the route runs without the parasitics and timing of
-# the change session, so that its memory stays that of the flow's routing
-# stage (about 21 GB). In one session it was killed for memory at 23 GB.
+# the change session, which held 3 GB more. Detailed routing of the whole
+# block still peaks at 22 GB.
 set block [ord::get_db_block]
 set touched {}
 set list [open $::env(RESULTS_DIR)/6_0_eco_nets.txt]
