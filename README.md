@@ -120,6 +120,16 @@ grade's (`build/flow/results/asap7/chengde_fdi/1100`, `build/views_1100`,
 `build/signoff/chengde_fdi_1100`); `GRADE=1000` is the default.
 `make class-slacks CLASS_STAGE=5_1_grt` gives the worst setup slack of each
 path class of a saved stage.
+`make metal-eco ECO=NAME` applies the metal-only ECO in `eco/NAME/` to the
+grade's final database: `change.tcl` reconnects spare cells, spare hold
+buffers take the hold that the change costs at FF, and the touched nets are
+routed again. It writes the flow variant `base_NAME` (`1100_NAME` with
+`GRADE=1100`), with its final database, GDS and `6_0_eco.rpt` (cells added,
+nets rerouted, setup and hold of the touched paths). An ECO's RTL and bench
+patch, if it has one, is applied to a copy of the sources in
+`build/eco/NAME/source`. `make metal-eco-signoff ECO=NAME` runs and records
+its own sign-off configuration, `signoff/chengde_fdi_NAME.toml`
+(`chengde_fdi_1100_NAME.toml`).
 `make mutant-proofs` runs the proofs of the mutants that survive the testbench
 ([doc/verification.rst](doc/verification.rst)) in 3 to 5 minutes, outside CI. Each flow stage reruns only when the content of its inputs
 changes.
@@ -134,6 +144,7 @@ changes.
 | `constraints/` | SDC for `func` and `shift`, the grades' core periods and the 1.1 GHz grade's mode files |
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock, routing hooks on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
+| `eco/` | metal-only ECOs on the final database, one folder each |
 | `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush, grade settings, LEF of two grades; cell and hold breakdown, path classes and drop projection of a database |
 | `doc/` | specification, interface, units, design review, model and verification notes |
 | `views/` | abstract LEF and Liberty views of the block, as `make views` writes them; the 1.1 GHz grade's in `views/1100/` |
