@@ -79,7 +79,9 @@ proc fdi::eco_route_close {insts nets drc_report} {
 # layers of the platform's FASTROUTE_TCL, which eco_route_open reads. On a
 # routed database the router can stop with DRT-1231 (a pin without an
 # access point) on nets that no edit touched. Their wires are cleared too
-# and the router runs again. Returns those nets.
+# and the router runs again. Returns those nets. The layers are those of
+# set_routing_layers in FASTROUTE_TCL: detailed_route refuses its own layer
+# options as deprecated (DRT-0509).
 proc fdi::eco_detailed_route {drc_report} {
   set block [ord::get_db_block]
   set arguments [list -output_drc $drc_report]
