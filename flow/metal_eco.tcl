@@ -115,7 +115,7 @@ proc fdi::eco_check_cells {cells_before step} {
   }
   set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
   if {[llength $changed] || $removed} {
-    utl::error FLW 970 "$step is not metal-only: $removed cells removed, [lrange $changed 0 9]"
+    utl::error FLW 1040 "$step is not metal-only: $removed cells removed, [lrange $changed 0 9]"
   }
 }
 fdi::eco_check_cells $cells_before "the change script"
@@ -147,9 +147,9 @@ proc fdi::eco_touched {pins_before} {
 }
 lassign [fdi::eco_touched $pins_before] touched_pins touched_nets
 if {[dict size $touched_pins] == 0} {
-  utl::error FLW 971 "the change script changed no connection"
+  utl::error FLW 1041 "the change script changed no connection"
 }
-utl::info FLW 972 "change: [dict size $touched_pins] pins on [dict size $touched_nets] nets"
+utl::info FLW 1042 "change: [dict size $touched_pins] pins on [dict size $touched_nets] nets"
 
 # Nets that carry timing paths: ties and open nets aside
 proc fdi::eco_timed_nets {nets} {
@@ -179,7 +179,7 @@ foreach inst [$block getInsts] {
     lappend spare_holds $inst
   }
 }
-utl::info FLW 973 "[llength $spare_holds] free spare hold buffers"
+utl::info FLW 1043 "[llength $spare_holds] free spare hold buffers"
 
 set hold_used 0
 set hold_short {}

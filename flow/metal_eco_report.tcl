@@ -22,7 +22,7 @@ proc fdi::eco_worst {path_delay scene nets} {
     lappend slacks [get_property $path_end slack]
   }
   if {![llength $slacks]} {
-    utl::error FLW 978 "no $path_delay path at $scene through $nets"
+    utl::error FLW 1048 "no $path_delay path at $scene through $nets"
   }
   return [tcl::mathfunc::min {*}$slacks]
 }
@@ -80,8 +80,8 @@ if {[llength $timed]} {
   report_checks -path_delay min -scenes fast -through [get_nets $timed] -format full_clock_expanded -fields {slew cap fanout}
 }
 if {$route_violations > 0 || $antenna_violations > 0} {
-  utl::error FLW 974 "$route_violations routing and $antenna_violations antenna violations after the ECO route"
+  utl::error FLW 1044 "$route_violations routing and $antenna_violations antenna violations after the ECO route"
 }
 if {$short} {
-  utl::error FLW 975 "a path through a touched net has negative slack after the ECO route"
+  utl::error FLW 1045 "a path through a touched net has negative slack after the ECO route"
 }

@@ -13,7 +13,7 @@ foreach line [split [string trim [read $list]] "\n"] {
   set name [lindex $line 0]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 976 "no net $name in the changed database"
+    utl::error FLW 1046 "no net $name in the changed database"
   }
   dict set touched $name $net
 }
@@ -54,7 +54,7 @@ dict for {name net} [dict merge $touched $extra] {
   }
 }
 if {[llength $unrouted]} {
-  utl::error FLW 977 "nets left without wires: $unrouted"
+  utl::error FLW 1047 "nets left without wires: $unrouted"
 }
 set list [open $::env(RESULTS_DIR)/6_0_eco_rerouted.txt w]
 puts $list [join [lsort [dict keys [dict merge $touched $extra]]] "\n"]

@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $spares]} {
-  utl::error FLW 980 "no free spare flop on the ungated clk tree"
+  utl::error FLW 1050 "no free spare flop on the ungated clk tree"
 }
 
 # REGISTER
@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$register eq ""} {
-  utl::error FLW 981 "no ungated bank register with two loads in an SRAM channel"
+  utl::error FLW 1051 "no ungated bank register with two loads in an SRAM channel"
 }
 puts [format "register %s, spare %s, %.1f um apart" [$register getName] [$spare getName] $best]
 
