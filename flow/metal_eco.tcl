@@ -74,7 +74,7 @@ proc fdi::eco_spare_free {inst} {
       if {$net ne "NULL"} {
         return 0
       }
-    } elseif {$net eq "NULL" || ![string match spare_*_tie* [$net getName]]} {
+    } elseif {$net eq "NULL" || ![regexp {^spare_\w+_(high|low)$} [$net getName]]} {
       return 0
     }
   }
@@ -155,7 +155,7 @@ utl::info FLW 1042 "change: [dict size $touched_pins] pins on [dict size $touche
 proc fdi::eco_timed_nets {nets} {
   set timed {}
   dict for {name net} $nets {
-    if {![string match spare_*_tie* $name] && [llength [$net getITerms]] >= 2} {
+    if {![regexp {^spare_\w+_(high|low)$} $name] && [llength [$net getITerms]] >= 2} {
       lappend timed $name
     }
   }

@@ -258,14 +258,16 @@ proc fdi::spare_cluster {prefix centre clock_net} {
       set x [expr {$x + [$master getWidth]}]
       lappend placed $role $inst
       if {[string match tie* $role]} {
-        set net [odb::dbNet_create $block $prefix$role]
+        set net [odb::dbNet_create $block $prefix[expr {$role eq "tiehi" ? "high" : "low"}]]
         [$inst findITerm [expr {$role eq "tiehi" ? "H" : "L"}]] connect $net
         dict set ties $role $net
       }
     }
   }
 
-  # Inputs on the cluster's ties, outputs open
+  # Inputs on the cluster's ties, outputs open. The tie nets are named
+  # spare_NN_high and spare_NN_low: a net named like its tie cell makes the
+  # netlist unreadable and the SPEF ambiguous.
   foreach {role inst} $placed {
     if {[string match tie* $role]} {
       lappend ::fdi::spare_fixed $inst

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set d [[$inst findITerm D] getNet]
-  if {$d ne "NULL" && [string match spare_*_tielo [$d getName]] && [fdi::eco_clock_root [$inst findITerm CLK]] eq "clk"} {
+  if {$d ne "NULL" && [string match spare_*_low [$d getName]] && [fdi::eco_clock_root [$inst findITerm CLK]] eq "clk"} {
     lappend spares $inst
   }
 }

@@ -33,7 +33,7 @@ spoil("rail", r" \( spare_00_nor0 A \)", "")
 text = open(f"{work}/rail.def").read()
 spoil("rail", r"^(\s*- VSS \( PIN VSS \))", lambda m: f"{m[1]} ( spare_00_nor0 A )")
 text = text_rail
-spoil("driving", r"^(\s*- spare_00_tielo \( .*?)\n", lambda m: f"{m[1]} ( spare_00_inv0 Y )\n")
+spoil("driving", r"^(\s*- spare_00_low \( .*?)\n", lambda m: f"{m[1]} ( spare_00_inv0 Y )\n")
 PY
 
 status=0
