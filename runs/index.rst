@@ -248,6 +248,15 @@ give the figure.
      - 0
      - 59,564
      - 9,228
+   * - :doc:`spares-1`
+     - 1.1 GHz grade with spare clusters, to GDS and sign-off; failed on tie net names (fixed); the 1.0 GHz build judged at global route only
+     - +18.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 65,781 (global route)
+     - 
 
 Records
 -------
@@ -280,12 +289,3 @@ Records
    release-1.3
    eco-hold-1
    spares-1
-   * - :doc:`spares-1`
-     - 1.1 GHz grade with spare clusters, to GDS and sign-off; failed on tie net names (fixed); the 1.0 GHz build judged at global route only
-     - +18.8
-     - 0
-     - +5.6
-     - 0
-     - 0
-     - 65,781 (global route)
-     - 
