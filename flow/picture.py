@@ -11,6 +11,7 @@ colours = {
     "macro": 0x606060,
     "tap": 0xd0d0d0,
     "added": 0xc8c8c8,
+    "spare": 0x000000,
     "pin": 0x000000,
     "outline": 0x000000,
     "M5": 0x1f77b4,
@@ -68,7 +69,7 @@ with open(boxes_file) as lines:
 
 # Unit names at the centre of their cells
 for unit, (sum_x, sum_y, count) in labels.items():
-    if unit in ("tap", "macro", "added") or count < 50:
+    if unit in ("tap", "macro", "added", "spare") or count < 50:
         continue
     top.shapes(layer("label")).insert(pya.DText(unit, sum_x / count, sum_y / count))
 
@@ -85,7 +86,7 @@ units = sorted(name for name in layers if name not in colours and name != "label
 for position, name in enumerate(units):
     colours[name] = palette[position % len(palette)]
 
-order = ["tap", "added"] + units + ["macro", "M5", "M6", "M8", "M9", "pin", "outline", "label"]
+order = ["tap", "added"] + units + ["spare", "macro", "M5", "M6", "M8", "M9", "pin", "outline", "label"]
 for name in order:
     if name not in layers:
         continue

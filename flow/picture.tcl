@@ -17,7 +17,8 @@ puts $out "core [box_um [$block getCoreArea]]"
 
 # CELLS
 # The unit is the first level of the instance name. Cells that the flow
-# adds have no hierarchy and are drawn by their kind.
+# adds have no hierarchy and are drawn by their kind, the spare clusters
+# apart.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced]} {
@@ -28,6 +29,8 @@ foreach inst [$block getInsts] {
     set unit macro
   } elseif {[string match TAPCELL* [$master getName]]} {
     set unit tap
+  } elseif {[string match spare_* $name]} {
+    set unit spare
   } elseif {[regexp {^([^./]+)[./]} $name -> top]} {
     set unit $top
   } else {
