@@ -75,11 +75,41 @@ proc fdi::eco_route_close {insts nets drc_report} {
   return [dict keys $cleared]
 }
 
+# Signal and clock nets named in a detailed router's violation report
+proc fdi::eco_violation_nets {drc_report} {
+  set block [ord::get_db_block]
+  set found {}
+  set report [open $drc_report]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources] " "] {
+      if {![regsub {^net:} $source {} name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 1038 "violation report names net $name, which the block lacks"
+      }
+      if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set found $name $net
+      }
+    }
+  }
+  close $report
+  return [dict values $found]
+}
+
 # Detailed routing with the flow's settings of the routing stage, on the
 # layers of the platform's FASTROUTE_TCL, which eco_route_open reads. On a
 # routed database the router can stop with DRT-1231 (a pin without an
 # access point) on nets that no edit touched. Their wires are cleared too
-# and the router runs again. Returns those nets. The layers are those of
+# and the router runs again. Where the router ends with violations, often
+# on clock nets of the tree's non-default rule that its later iterations
+# ripped up near a new cell, the nets named in its report are cleared and
+# routed again, in up to two clean-up rounds. Returns every net cleared
+# here. The layers are those of
 # set_routing_layers in FASTROUTE_TCL: detailed_route refuses its own layer
 # options as deprecated (DRT-0509).
 proc fdi::eco_detailed_route {drc_report} {
@@ -96,12 +126,29 @@ proc fdi::eco_detailed_route {drc_report} {
   lappend arguments -verbose 1
 
   set cleared {}
+  set rounds 0
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return $cleared
+      # Violations that the router's own iterations leave: clear the wires
+      # of every signal or clock net that the report names and route again.
+      set nets [fdi::eco_violation_nets $drc_report]
+      if {![llength $nets] || $rounds >= 2} {
+        return $cleared
+      }
+      incr rounds
+      foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        dict set cleared [$net getName] $net
+      }
+      utl::warn FLW 1037 "detailed_route left violations on [llength $nets] nets: their wires cleared, clean-up round $rounds"
+      incr attempt -1
+      continue
     }
     if {![string match *DRT-1231* $message]} {
       error $message
