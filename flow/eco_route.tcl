@@ -107,8 +107,10 @@ proc fdi::eco_violation_nets {drc_report} {
 # access point) on nets that no edit touched. Their wires are cleared too
 # and the router runs again. Where the router ends with violations, often
 # on clock nets of the tree's non-default rule that its later iterations
-# ripped up near a new cell, the nets named in its report are cleared and
-# routed again, in up to two clean-up rounds. Returns every net cleared
+# ripped up near a new cell, the nets named in its report are cleared,
+# routed globally again for fresh guides and routed again in detail, in up
+# to two clean-up rounds. Without the fresh guides the router left the same
+# violations. Returns every net cleared
 # here. The layers are those of
 # set_routing_layers in FASTROUTE_TCL: detailed_route refuses its own layer
 # options as deprecated (DRT-0509).
@@ -122,7 +124,11 @@ proc fdi::eco_detailed_route {drc_report} {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # An ECO route that has not converged by its 20th iteration has stalled
+  # (the 1.0 GHz hold ECO stayed at 145 violations from the 4th to the
+  # 64th, the flow's DETAILED_ROUTE_END_ITERATION), and the clean-up round
+  # below takes over.
+  lappend arguments -droute_end_iter 20
   lappend arguments -verbose 1
 
   set cleared {}
@@ -139,6 +145,7 @@ proc fdi::eco_detailed_route {drc_report} {
         return $cleared
       }
       incr rounds
+      global_route -start_incremental
       foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -146,7 +153,8 @@ proc fdi::eco_detailed_route {drc_report} {
         }
         dict set cleared [$net getName] $net
       }
-      utl::warn FLW 1037 "detailed_route left violations on [llength $nets] nets: their wires cleared, clean-up round $rounds"
+      global_route -end_incremental
+      utl::warn FLW 1037 "detailed_route left violations on [llength $nets] nets: their wires cleared and routed globally again, clean-up round $rounds"
       incr attempt -1
       continue
     }
