@@ -122,7 +122,10 @@ $(STAMPS)/route.key: $(STAMPS)/grt.done FORCE
 $(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
 	$(call write_key,flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/pin_keepout.tcl flow/hold_repair.tcl flow/write_def.tcl scripts/check_stage_balance.py scripts/compare_wires.py,$<,ECO)
 
-$(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
+$(STAMPS)/eco_cleanup.key: $(STAMPS)/eco.done FORCE
+	$(call write_key,flow/setup.tcl flow/eco_cleanup.tcl flow/eco_route.tcl flow/pin_keepout.tcl,$<,ECO)
+
+$(STAMPS)/final.key: $(STAMPS)/eco_cleanup.done FORCE
 	$(call write_key,flow/final.tcl,$<,FINISHING)
 
 $(STAMPS)/place_check.key: $(STAMPS)/place.done FORCE
@@ -169,6 +172,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 # 5_3_fillcell.odb net by net. The hold repair then routes only the nets
 # that its buffers touch.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key | vars
+	rm -f $(REPORTS)/5_4_eco_hold_drc.rpt
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 	$(ORFS_ENV) WRITE_DEF_ODB=$(RESULTS)/5_3_fillcell.odb WRITE_DEF_OUT=$(OBJECTS)/5_3_fillcell.def $(OPENROAD) $(CURDIR)/flow/write_def.tcl
@@ -176,6 +180,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key | vars
 	python3 scripts/compare_wires.py $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_twin.def 2>&1 | tee $(LOGS)/5_4_eco_wires.log
 	rm -f $(OBJECTS)/5_3_fillcell.def $(OBJECTS)/5_4_twin.def
 	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_4_eco_hold.log
+	sha256sum $< | cut -d ' ' -f 1 > $@
+
+# Where the hold ECO's route ends with violations, a session of its own
+# reads 5_route.odb, clears the nets that the router names and routes them
+# again. Without violations it leaves the database as it is.
+$(STAMPS)/eco_cleanup.done: $(STAMPS)/eco_cleanup.key | vars
+	$(ORFS_ENV) $(OPENROAD) $(CURDIR)/flow/eco_cleanup.tcl 2>&1 | tee $(LOGS)/5_4_eco_cleanup.log
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key
@@ -212,7 +223,7 @@ grt: $(STAMPS)/grt.done
 
 route: $(STAMPS)/route.done
 
-eco: $(STAMPS)/eco.done
+eco: $(STAMPS)/eco_cleanup.done
 
 final: $(STAMPS)/final.done
 
