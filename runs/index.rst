@@ -257,6 +257,24 @@ give the figure.
      - 0
      - 65,781 (global route)
      - 
+   * - :doc:`release-1.4`
+     - both grades with spare cells, clean clones to GDS, make signoff and --release; SIGNOFF PASS (1.0 GHz / 1.1 GHz)
+     - +32.9 / +18.8
+     - 0
+     - +10.0 / +5.6
+     - 0
+     - 0
+     - 60,751 / 65,773
+     - 9,374 / 9,912
+   * - :doc:`rehearsal-1`
+     - metal-only ECO rehearsal on the 1.0 GHz base: clone of a bank register on a spare flop, to GDS and its own sign-off; SIGNOFF PASS, 0 cells added, 70 nets rerouted
+     - +32.2
+     - 
+     - +9.3
+     - 
+     - 0
+     - 60,751
+     - 
 
 Records
 -------
@@ -289,3 +307,5 @@ Records
    release-1.3
    eco-hold-1
    spares-1
+   release-1.4
+   rehearsal-1

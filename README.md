@@ -12,41 +12,46 @@ in a second speed grade at 1.1 GHz, and an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-Release 1.3, **signed off** in two speed grades: the 1.0 GHz grade of
-release 1.2, unchanged, and a 1.1 GHz grade (909 ps, `GRADE=1100`) for a
-converter at 3.3 GS/s, with the same RTL, outline and pins. The figures
-below come from the release run ([runs/release-1.3.rst](runs/release-1.3.rst)):
-each grade built from a clean clone of main with an empty build folder,
-then `make signoff` (1.0 GHz) and `make signoff GRADE=1100
-SIGNOFF_ARGS=--record` (1.1 GHz) and `signoff run --release` for each on its
-build, all at commit 9d78735. The 1.0 GHz grade's database equals that of
-run [signoff-9](runs/signoff-9.rst), and the 1.1 GHz grade's is run
-[grade-3](runs/grade-3.rst). Both give SIGNOFF PASS at `make signoff`
-(30 and 29 groups passed) and at `--release` (30 passed each), and every
-own check passes on both ([doc/release-1.3.rst](doc/release-1.3.rst)).
-Release 1.2 is the 1.0 GHz grade of 1.3; release 1.1 builds from a checkout
-of commit 569561b.
+Release 1.4, **signed off** in two speed grades, 1.0 GHz and 1.1 GHz
+(909 ps, `GRADE=1100`, for a converter at 3.3 GS/s), with the same RTL,
+outline and pins. It adds 71 clusters of spare cells (1,207 cells, 147 um²)
+to the base layers of both grades for changes in metal alone, hold repair
+on the extracted route in the routed ECO stage, and a metal-only ECO stage
+(`make metal-eco`), rehearsed once on the 1.0 GHz base
+([runs/rehearsal-1.rst](runs/rehearsal-1.rst)). The figures below come from
+the release run ([runs/release-1.4.rst](runs/release-1.4.rst)): each grade
+built from a clean clone of main at 26f0351 with an empty build folder,
+its routed ECO stage and the stages after it run again at a7dc6c8 (the
+1.0 GHz grade's ECO route needed a clean-up session; the 1.1 GHz
+database came out the same file), then `make signoff
+SIGNOFF_ARGS=--record` and `signoff run --release` for each on its build,
+at the release commit e906ce6 (the 1.1 GHz grade's `make signoff` at
+a7dc6c8, on the same database). Both give SIGNOFF PASS at `make signoff` (29 groups passed each, the hold floor goals among them) and at `--release` (30 passed each), and every own check passes on both
+([doc/release-1.4.rst](doc/release-1.4.rst)). Release 1.3 builds from a
+checkout of commit 9d78735, 1.2 is its 1.0 GHz grade, and release 1.1
+builds from a checkout of commit 569561b.
 
 ## Targets and results
 
 | target | limit | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|---|
 | core clock in `func` | 1.0 GHz; 909 ps for the 1.1 GHz grade | 1000 ps | 909 ps |
-| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +81.2 ps (func), +411.4 ps (shift) | +32.2 ps (func), +330.6 ps (shift) |
-| hold at SS and FF | no negative slack; project floor +5 ps | +22.6 ps at SS, +8.7 ps at FF | +32.0 ps at SS, +8.5 ps at FF |
+| setup at SS 0.63 V 100 C, 5% OCV | no negative slack | +32.9 ps (func), +417.5 ps (shift) | +18.8 ps (func), +326.7 ps (shift) |
+| hold at SS and FF | no negative slack; project floor +5 ps (a goal of both configurations) | +24.1 ps at SS, +10.0 ps at FF | +32.0 ps at SS, +5.6 ps at FF |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC, `signoff` sdc passes | in the SDC, `signoff` sdc passes |
-| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | met; port-register skew 18.7 ps (limit 50) | met; port-register skew 15.9 ps (limit 45.5) |
-| clock slew at TT | at most 60 ps | 24.8 ps | 28.4 ps |
+| port budgets | converter 450, pass-through 550, streams 400 ps, APB 4 ns | met; port-register skew 22.4 ps (limit 50) | met; port-register skew 19.2 ps (limit 45.5) |
+| clock slew at TT | at most 60 ps | 28.2 ps | 26.6 ps |
 | latency, last beat to first word | at most 40 cycles, the same for every frame | 36 cycles, spread 0 | 36 cycles, spread 0 |
 | throughput | one frame every 16 cycles | 16 cycles | 16 cycles |
-| stage balance | worst paths within 100 ps | 71.9 ps (own check) | 74.5 ps (own check) |
+| spare cells | about 1 to 2% of the cell area, a cluster of each kind within 20 um | 1,207 cells, 1.57%, every cell within 18.0 um (own check) | 1,207 cells, 1.48%, every cell within 17.8 um (own check) |
+| stage balance | worst paths within 100 ps | 73.7 ps (own check) | 75.0 ps (own check) |
 | fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 14, 20, 30 | 14, 20, 30 |
-| SLVT share | at most 32% of cells | 13.0% | 12.1% |
+| SLVT share | at most 32% of cells | 12.7% | 11.9% |
 | outline | die at most 20,580 um², about 1.6:1 | 179.766 x 114.480 um (1.57:1) | the same, with the same pins (`scripts/compare_lef.py`) |
 | routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing passes | M2 to M7, `signoff` routing passes |
-| static IR drop | 2% per rail, 2.5 mW per SRAM (2.75 mW at 1.1 GHz) | 1.29% VDD, 1.79% VSS | 0.69% VDD, 0.71% VSS |
-| size | about 48,000 cells | 56,113 synthesized, 59,464 after routing | 56,113 synthesized, 64,461 after routing |
-| power at TT | (reported) | 66.6 mW, of it 30.9 mW the SRAMs' | 73.1 mW, of it 33.5 mW the SRAMs' |
+| static IR drop | 2% per rail, 2.5 mW per SRAM (2.75 mW at 1.1 GHz) | 0.97% VDD, 1.80% VSS | 0.69% VDD, 0.72% VSS |
+| size | about 48,000 cells | 56,113 synthesized, 60,751 after routing, spares included | 56,113 synthesized, 65,773 after routing, spares included |
+| power at TT | (reported) | 66.8 mW, of it 30.9 mW the SRAMs' | 73.6 mW, of it 33.5 mW the SRAMs' |
 
 The bench figures come from the `bench` check of each grade's run, which
 passes the grade's period to the testbench. Figures that rest on the SRAM's
@@ -55,27 +60,36 @@ them.
 
 ## Status
 
-Closed: every target of the table in both grades, timing in both modes at
-every corner, routing, DRC and LVS, IR drop, the stage balance, the hand-off
-views of both grades, read back against the sign-off's figures within
-0.03 ps (`make views-check`), and the three surviving mutants, each proved
-equivalent by `make mutant-proofs` ([doc/verification.rst](doc/verification.rst);
-`bc_start` in `func` only). `signoff/pending` is empty. The 1.1 GHz grade
-took a projection and three builds: the projection from 1.2's database
-([grade-0](runs/grade-0.rst)), the period alone to global route
-([grade-1](runs/grade-1.rst)), denser M5 straps and repair margins to GDS,
-which missed the 5 ps hold floor by 0.1 ps ([grade-2](runs/grade-2.rst)),
-and hold repaired to 20 ps ([grade-3](runs/grade-3.rst)).
+Closed in release 1.4: both grades at SIGNOFF PASS with the hold floor as
+a goal, every own check passing (the spare check among them), the spare
+cells of both grades, the routed hold repair on the extracted route, and
+the metal-only ECO stage with its configuration, and its rehearsal on the
+1.0 GHz base, a register cloned onto a spare flop, which gave SIGNOFF PASS
+in its own configuration with 0 cells added and 70 nets rerouted
+([runs/rehearsal-1.rst](runs/rehearsal-1.rst)). Still closed
+from 1.3: every target of the table, timing in both modes at every corner,
+routing, DRC and LVS, IR drop, the hand-off views of both grades, read back
+against the sign-off's figures (`make views-check`), and the three
+surviving mutants, each proved equivalent by `make mutant-proofs`
+([doc/verification.rst](doc/verification.rst); `bc_start` in `func` only).
+`signoff/pending` is empty. The spare builds before the release are
+[spares-1](runs/spares-1.rst) (global route of both grades, and the tie net
+names that the 1.1 GHz sign-off found), and the 1.1 GHz grade's history is
+in [grade-0](runs/grade-0.rst) to [grade-3](runs/grade-3.rst).
 
-Known weaknesses: hold at FF is +8.7 ps (1.0 GHz) and +8.5 ps (1.1 GHz) at
-sign-off, a few ps above the project's 5 ps floor, and hold moves by about
-10 ps from the clock step to the extracted route; the 1.1 GHz grade's 20 ps
-hold margin costs it 4,977 cells, mostly hold buffers, against grade-2, and
-its pass-through inputs end with 30 ps of setup and their hold held back by
-the hold pass's setup guard; the 1.0 GHz grade's VSS drop reaches 1.79% in
-the north-east corner (the 1.1 GHz grade's denser M5 straps are not in the
-1.0 GHz grade, which is built exactly as released); the SRAM's timing view
-is typical-only, so figures that rest on it are estimates; the 5,126
+Known weaknesses: hold at FF is +10.0 ps (1.0 GHz) and +5.6 ps (1.1 GHz) at
+sign-off, the latter 0.6 ps above the project's 5 ps floor, because the
+1.1 GHz grade's routed hold pass may not spend the 40 ps setup guard of the
+pass-through inputs and added no cell; the 1.1 GHz grade's setup at SS is
++18.8 ps, on the pass-through inputs; the routed hold repair of the 1.0 GHz
+grade costs setup on the stream ready inputs (+81.2 ps in 1.3, +32.9 ps now), since it keeps only the hold pass's 25 ps setup guard there; the routed ECO's detailed route ended with 145 spacing
+violations between clock nets of the tree's non-default rule and the rails,
+which only a clean-up session of its own cleared, and the clean-up rounds
+inside the hold session, which did not clear them, still run (two rounds,
+about 20 minutes); an ECO's detailed route costs 20 to 25 minutes and
+about 22 GB whatever its size, and a metal-only ECO reroutes clock trunks
+across the block (53 clock nets in the rehearsal); the 1.0 GHz grade's VSS drop, read again at its new power, is 1.80% in the north-east corner, on 1.2's grid (the 1.1 GHz grade's denser M5 straps are not in it); the SRAM's timing view is
+typical-only, so figures that rest on it are estimates; the 5,126
 inverters on flop outputs stay, since the one mapping that removes them
 stores registers in complement and fails the sign-off's `rtl` check; the
 detailed router does not hold M4's end-of-line keep-out against the SRAM
@@ -98,8 +112,10 @@ numbers. The LEF and the two Liberty views are committed under `views/` and
 just built.
 [doc/integration.rst](doc/integration.rst) gives the pins, budgets, resets,
 scan chains and supplies, [doc/latency.rst](doc/latency.rst) the latency and
-stage balance, and [doc/release-1.3.rst](doc/release-1.3.rst) the release
-notes ([doc/release-1.2.rst](doc/release-1.2.rst), [doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst) for the earlier ones).
+stage balance, and [doc/release-1.4.rst](doc/release-1.4.rst) the release
+notes ([doc/release-1.3.rst](doc/release-1.3.rst), [doc/release-1.2.rst](doc/release-1.2.rst), [doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst) for the earlier ones).
+The spare cells are listed with their places in `views/spares.csv` and
+`views/1100/spares.csv`; the integration notes say how an ECO uses them.
 
 ## Using the repository
 
@@ -111,9 +127,9 @@ It runs the model's tests, the four-state reset check, the unit benches, the
 sign-off function groups on the RTL (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the 1.1 GHz grade's settings check and its bench at 909 ps, the
 flow of both grades through placement side by side with their checks and
-`signoff run --early`, and the floorplan check of both. `make signoff` builds the block to GDS, runs the whole sign-off and our own
+`signoff run --early`, the floorplan check of both, and the spare check on both placements with its spoilt copies. `make signoff` builds the block to GDS, runs the whole sign-off and our own
 checks on the final design (`make own-checks`: stage balance, fanout, SLVT
-share, scan flush, four-state reset), and fails where either misses. `make views` writes the hand-off views ([doc/integration.rst](doc/integration.rst)), which `make signoff` builds first and reads back with `make views-check`.
+share, scan flush, four-state reset, spare cells), and fails where either misses. `make views` writes the hand-off views ([doc/integration.rst](doc/integration.rst)), which `make signoff` builds first and reads back with `make views-check`.
 Every flow, sign-off and view target takes `GRADE=1100` for the 1.1 GHz
 grade, whose build lies in the flow variant `1100` beside the 1.0 GHz
 grade's (`build/flow/results/asap7/chengde_fdi/1100`, `build/views_1100`,
@@ -145,7 +161,7 @@ changes.
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock, routing hooks on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
 | `eco/` | metal-only ECOs on the final database, one folder each |
-| `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush, grade settings, LEF of two grades; cell and hold breakdown, path classes and drop projection of a database |
+| `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush, grade settings, LEF of two grades, spare cells; the wires that a metal-only ECO changed; cell and hold breakdown, path classes and drop projection of a database |
 | `doc/` | specification, interface, units, design review, model and verification notes |
 | `views/` | abstract LEF and Liberty views of the block, as `make views` writes them; the 1.1 GHz grade's in `views/1100/` |
 | `runs/` | run table and records |
