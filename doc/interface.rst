@@ -198,6 +198,46 @@ read returns zero.
 A status bit is set by its event and cleared by writing 1 to it. An event in
 the cycle of the clearing write wins.
 
+Register map, revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 is a metal-only change of the base layers of release 1.4 (see the
+specification, "Revisions"). The table above is revision 0. Revision 1
+differs from it in three points and in nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 0
+     - revision 1
+   * - ``ID``
+     - 0x0000_0440; [15:12] read 0
+     - 0x0000_1440: [15:12] is the metal revision, 1
+   * - writes to ``FRAME`` and ``ID``
+     - complete with ``apb_pslverr``, no effect
+     - complete without ``apb_pslverr``, no effect
+   * - ``CTRL`` [8]
+     - reads 0, ignores writes
+     - ``saturation_mask``, RW, 0 after the core reset, kept through the APB
+       reset (``presetn``) alone. While it is 1, a rotator's saturation does
+       not set ``STATUS.saturation``. The clipping is unchanged, and a
+       ``STATUS.saturation`` that is already set stays set until cleared
+
+Reads of every register, writes of every other register and every other
+error are as in revision 0: an access to an address that is not in the
+table, a write of 31 to an offset field, and an access during the core reset
+complete with ``apb_pslverr`` and no effect. ``CTRL`` reads
+``{saturation_mask, stream_enable, 3'b000, enable}`` in bits [8:0], and a
+``CTRL`` write takes [0], [7:4] and [8] together. Bit 12 of ``apb_prdata``
+is 1 only in the data of an ``ID`` read.
+
+The mask acts from the ``clk`` cycle after the one that performs the
+``CTRL`` write. A saturation flag that reaches the register file in that
+cycle or earlier is judged by the old value. The flag trails its frame
+through the FFT, so for a frame in flight when the mask is written either
+outcome is allowed.
+
 Normal operation
 ----------------
 

@@ -275,6 +275,15 @@ give the figure.
      - 0
      - 60,751
      - 
+   * - :doc:`rev1-bench`
+     - revision 1 bench (eco/rev1/tb.patch) on both RTL revisions: passes all twelve runs on revision 1, each bench fails on the other revision
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -309,3 +318,4 @@ Records
    spares-1
    release-1.4
    rehearsal-1
+   rev1-bench
