@@ -7,7 +7,7 @@ import sys
 
 import numpy
 
-from design_files import CLOCK_GATE, connectivity, fail, physical_only, read_design, read_lef
+from design_files import BUFFER, CLOCK_GATE, INVERTER, connectivity, fail, physical_only, read_design, read_lef
 
 REACH_UM = 20.0
 SHARE_PCT = (1.0, 2.0)
@@ -15,6 +15,7 @@ CLOCK_PATH = re.compile(r"(BUF|INV|CKINVDC|HB\d)\w*_ASAP7_75t_\w+$")
 TIES = {"TIEHIx1_ASAP7_75t_L": "H", "TIELOx1_ASAP7_75t_L": "L"}
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 SPARE = re.compile(r"spare_(\w+?)_(tielo|tiehi|flop\d|nand\d|nor\d|aoi\d|oai\d|inv\d|buf\d|xor\d|hold\d)$")
+SCAN_ENABLE = "scan_en"
 
 
 def kind(role):
@@ -35,6 +36,23 @@ def read_list(path):
     if not spares:
         fail(f"no spares in {path}")
     return spares
+
+
+def read_used(path):
+    """Names of the spares that an ECO used, one a line."""
+    used = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the used spares: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 1:
+            fail(f"{path}:{number}: unread line '{line}', expected one spare name")
+        used.add(words[0])
+    return used
 
 
 def clock_root(net, drivers, inputs_by_instance, master_of):
@@ -64,10 +82,13 @@ def main():
     parser.add_argument("spares", help="committed spare list (make spare-list)")
     parser.add_argument("--placed", help="the list that the placement step wrote, which must equal the committed one")
     parser.add_argument("--chains", help="scan chain members, 'CHAIN INSTANCE' a line")
+    parser.add_argument("--used", help="spares that an ECO used, one name a line: held to their place, master, "
+                                       "clock and scan connections, but not to their ties")
     arguments = parser.parse_args()
     masters = read_lef()
-    design = read_design(arguments.design)
     listed = read_list(arguments.spares)
+    used = read_used(arguments.used) if arguments.used else set()
+    design = read_design(arguments.design)
     drivers, sinks = connectivity(design, masters)
     master_of = {name: entry[0] for name, entry in design.components.items()}
     pins_of = collections.defaultdict(dict)
@@ -86,6 +107,8 @@ def main():
     found = {name for name in design.components if SPARE.match(name)}
     for name in sorted(found - set(listed)):
         misses.append(f"{name} is not on the list")
+    for name in sorted(used - set(listed)):
+        misses.append(f"{name} is given as used but is no spare of the list")
     for name, (cluster, cell, clock, x, y, orientation) in sorted(listed.items()):
         if name not in design.components:
             misses.append(f"{name} was removed")
@@ -117,7 +140,25 @@ def main():
 
     # TIES AND OPEN OUTPUTS
     # Every input of a gate, and D of a flop, hangs on a tie of its own
-    # cluster; every gate output is open.
+    # cluster. Every gate output is open, and a flop's QN reaches scan
+    # inputs alone. A spare that an ECO used is exempt, but must not be free.
+    def scan_loads(net):
+        """Loads behind a net, through buffers and inverters, other than scan inputs."""
+        others, waiting, seen = [], [net], set()
+        while waiting:
+            current = waiting.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in sinks.get(current, []):
+                master = master_of.get(instance, "")
+                if instance != "PIN" and (BUFFER.match(master) or INVERTER.match(master)):
+                    waiting.extend(output for port, output in pins_of[instance].items()
+                                   if masters[master].pins.get(port) == "OUTPUT")
+                elif pin != "SI":
+                    others.append((instance, pin))
+        return others
+
     for name in sorted(set(listed) & set(design.components)):
         match = SPARE.match(name)
         if not match:
@@ -128,18 +169,26 @@ def main():
         pins = pins_of.get(name, {})
         if role.startswith("tie"):
             continue
+        faults = []
         checked = ["D"] if kind(role) == "flop" else [pin for pin, direction in cell.pins.items() if direction == "INPUT"]
         for pin in checked:
             net = pins.get(pin)
             driver = drivers.get(net) if net else None
             if driver is None or driver[0] == "PIN" or master_of[driver[0]] not in TIES \
                     or not driver[0].startswith(f"spare_{cluster}_tie"):
-                misses.append(f"{name}/{pin} is not on a tie of its cluster (net {net}, driver {driver})")
+                faults.append(f"{name}/{pin} is not on a tie of its cluster (net {net}, driver {driver})")
         if kind(role) == "flop":
-            continue
-        for pin, direction in cell.pins.items():
-            if direction == "OUTPUT" and pins.get(pin) and sinks.get(pins[pin]):
-                misses.append(f"{name}/{pin} drives {sinks[pins[pin]][:2]}")
+            loads = scan_loads(pins["QN"]) if pins.get("QN") else []
+            if loads:
+                faults.append(f"{name}/QN reaches {loads[:2]} besides the scan chain")
+        else:
+            for pin, direction in cell.pins.items():
+                if direction == "OUTPUT" and pins.get(pin) and sinks.get(pins[pin]):
+                    faults.append(f"{name}/{pin} drives {sinks[pins[pin]][:2]}")
+        if name not in used:
+            misses.extend(faults)
+        elif not faults:
+            misses.append(f"{name} is given as used but is still free")
 
     # SPARE FLOPS
     # Clocked from an ungated branch of their listed clock and scannable
@@ -161,6 +210,9 @@ def main():
             misses.append(f"{name} is clocked from {root}{' through a clock gate' if gated else ''}, not from an ungated {clock}")
         if pins.get("SI") is None or pins.get("SI") == pins.get("QN"):
             misses.append(f"{name} is not stitched into a scan chain")
+        enable, gated = clock_root(pins.get("SE"), drivers, inputs_by_instance, master_of)
+        if enable != SCAN_ENABLE or gated:
+            misses.append(f"{name}/SE comes from {enable}, not from {SCAN_ENABLE}")
         if arguments.chains:
             chain = chains.get(name)
             if chain is None or (chain == 15) != (clock == "pclk"):
@@ -196,7 +248,7 @@ def main():
 
     for miss in misses[:20]:
         print(f"  miss: {miss}")
-    print(f"{'PASS' if not misses else 'FAIL'} spares: {len(listed)} listed, {len(misses)} misses")
+    print(f"{'PASS' if not misses else 'FAIL'} spares: {len(listed)} listed, {len(used)} given as used, {len(misses)} misses")
     sys.exit(1 if misses else 0)
 
 
