@@ -3,9 +3,9 @@
 # need no layout, then the flow through placement with its checks.
 CI_BUILD := build/ci
 
-.PHONY: ci ci-model ci-units ci-function ci-reset ci-grade ci-place ci-floorplan ci-spares
+.PHONY: ci ci-model ci-units ci-function ci-reset ci-grade ci-place ci-floorplan ci-spares ci-revision
 
-ci: ci-model ci-reset ci-units ci-function ci-grade ci-place ci-floorplan ci-spares
+ci: ci-model ci-reset ci-units ci-function ci-grade ci-revision ci-place ci-floorplan ci-spares
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -51,3 +51,10 @@ ci-spares: ci-place
 	python3 scripts/check_spares.py $(GRADE_RESULTS_1100)/3_place.odb views/1100/spares.csv \
 	  --placed $(WORK)/reports/asap7/chengde_fdi/1100/3_spares.csv --chains $(WORK)/reports/asap7/chengde_fdi/1100/3_scan_chains.txt
 	tests/check_spares/run.sh $(RESULTS)/3_place.odb views/spares.csv
+
+# Revision 1: its patches apply to a copy for each grade, and the patched
+# bench passes on the patched RTL, as its sign-off configuration runs it.
+ci-revision:
+	$(MAKE) --no-print-directory metal-eco-source ECO=rev1
+	$(MAKE) --no-print-directory metal-eco-source ECO=rev1 GRADE=1100
+	signoff run signoff/chengde_fdi_rev1.toml --only lock,design,bench --out $(CI_BUILD)/function_rev1

@@ -4,9 +4,11 @@ Chengde-FDI design review
 The plan was read with only the requirements and the plan at hand, working
 concrete cases through it. A second reading added cases D1 to D4. The move
 of the write-port selects into the router's broadcast cycle was read the
-same way and added D5, and the plan for spare cells and the metal-only ECO
-stage of release 1.4 added S1 to S5. Each row gives the failing case, its
-severity, the fix now in :doc:`specification`, and the bench run or flow run
+same way and added D5. The plan for spare cells and the metal-only ECO
+stage of release 1.4 added S1 to S5, and the plan for revision 1, the first
+functional change in metal alone, added E1 to E5. Each row gives the
+failing case, its severity, the fix now in :doc:`specification`, and the
+bench run or flow run
 that covers it. Bench runs are named by their ``+test`` plusarg. Every bench
 run named here passes on the RTL and on both netlists (run signoff-4 in
 runs/).
@@ -212,3 +214,66 @@ runs/).
        from ``pclk`` and stitched into chain 15.
      - the inventory of ``scripts/check_spares.py`` and the scan flush in
        the release runs (runs/release-1.4.rst)
+   * - E1
+     - The metal-only route called the detailed-route procedures of
+       ``flow/eco_route.tcl`` and the base's clean-up session is
+       ``flow/eco_cleanup.tcl``. Both are inputs of the base's routed ECO
+       stages, so a fix made there reruns the 1.0 GHz base from its routed
+       ECO on, and ``make`` no longer rebuilds the frozen base.
+     - high
+     - The metal-only route is ``flow/metal_eco_route.tcl`` alone, which
+       only the metal-only stage keys on. Every input of the base's stages
+       is byte-identical to release 1.4's.
+     - the clean rebuild of both bases in the release run, compared with
+       the committed digests of 1.4's base layers (runs/release-1.5.rst)
+   * - E2
+     - The 1.1 GHz grade's hold at FF is +5.6 ps against the 5 ps floor. In
+       the rehearsal the rerouted clock trunks alone moved hold at FF by
+       0.7 ps, and the hold pass aimed at the base's worst hold and only
+       listed the endpoints that it left short.
+     - high
+     - The metal-only route reroutes no clock net that the change does not
+       touch. New paths are repaired with spare hold buffers to the floor
+       plus 5 ps for the extracted route, and an endpoint left under the
+       floor, or a clock net whose routing changed, stops the stage.
+     - the hold floor goals of the 1.1 GHz revision 1 sign-off, and the
+       wire comparison with no clock net (runs/release-1.5.rst)
+   * - E3
+     - The router counts about 149 violations on the untouched base (clock
+       nets of the tree's non-default rule against the rails), so a route
+       that leaves the clock nets alone starts with them, and a clean-up of
+       the nets that it names reroutes the tree again. The base's clean-up
+       session also removes and reinserts the fill, which ``base_layers``
+       freezes.
+     - high
+     - The cause, read from the router's report, is the double spacing of
+       the tree's rule at the clock buffers' pins, 0.018 um from the M1 and
+       M2 rails. The metal-only route gives the rules the layers' default
+       spacing for its session and restores it after. Fill is never
+       removed, and a violation left on a net that the change does not
+       touch stops the stage.
+     - the wire comparison of each revision 1 database and ``frozen`` of
+       its sign-off (runs/release-1.5.rst)
+   * - E4
+     - A spare ``clk`` flop for ``ID`` bit 12 would add a ``clk`` to
+       ``pclk`` crossing that the qualified entry (``u_regs.response``,
+       ``u_regs.rsp_err``) does not list, and ``apb_prdata[12]`` still
+       stood in the constant output allowance because ``ID`` was 0x440.
+     - medium
+     - Bit 12 follows the ``pclk`` register of ``apb_prdata[10]``, which
+       only an ``ID`` read sets, so no register or crossing is added. The
+       revision 1 configurations drop ``apb_prdata[12]`` from the
+       allowance.
+     - ``crossings`` and ``structure`` of both revision 1 sign-offs
+       (runs/release-1.5.rst)
+   * - E5
+     - ``make views`` writes from the base database into the base's view
+       folders, which the base configurations compare under
+       ``[[rebuilt]]``. Revision 1 views committed over them would fail the
+       base's sign-off, which the release also runs.
+     - medium
+     - Each grade's revision 1 views are built into ``build/views_rev1``
+       and ``build/views_1100_rev1`` and committed under ``views/rev1`` and
+       ``views/1100/rev1``. The release notes name them as the hand-off.
+     - ``rebuilt`` in all four configurations of the release run
+       (runs/release-1.5.rst)

@@ -742,6 +742,53 @@ committed as ``views/spares.csv`` and ``views/1100/spares.csv``.
 ``scripts/check_spares.py`` holds the final database to that list in
 ``make own-checks``.
 
+Revisions
+~~~~~~~~~
+
+Release 1.4 is revision 0 of both grades, built from ``rtl/`` as it stands.
+Revision 1 changes the register map (:doc:`interface`, "Register map,
+revision 1") in metal alone, on the spare cells of release 1.4's base
+layers, so the cells, their places, the fill, the pins and the outline of
+each grade stay exactly as released.
+
+* ``ID`` reads 0x0000_1440. Bit 12 of ``apb_prdata``, tied low in
+  revision 0, follows the ``pclk`` register of bit 10, which only an ``ID``
+  read sets. No register and no crossing is added.
+* A write to ``FRAME`` or ``ID`` no longer sets ``rsp_err``. The spare
+  logic decodes a performed write with address bit 1 set and every bit
+  above bit 1 clear, and forces the D input of ``rsp_err`` low for it.
+* ``CTRL[8]`` (``saturation_mask``) is a spare flop on the ungated ``clk``
+  trunk. The other ``CTRL`` bits sit behind the register file's clock
+  gate, so the spare takes the same load condition (a performed ``CTRL``
+  write) as a mux select on its D input, and the core reset through
+  ``core_ready``'s D net. It keeps its place on its scan chain. Its output
+  gates the saturation flag at the loads of ``u_fft.saturation`` and adds
+  ``CTRL`` read data bit 8 at the D input of ``response[8]``.
+
+The RTL and bench change of revision 1 is ``eco/rev1/*.patch``. ``make``
+applies it to a copy of ``rtl/`` and ``tb/`` for each grade under
+``build/eco/``, and synthesises the copy with the base's script into the
+netlist that the revision's equivalence check reads. ``eco/rev1/change.tcl``
+makes the change on each grade's final database from the registers' names,
+so one script serves both grades. New short paths are repaired with the
+spare hold buffers alone, to the hold floor of 5 ps plus 5 ps for the
+extracted route.
+
+The metal-only route keeps the base's wires. The tree's nets carry
+non-default rules of double spacing. Read back from the finished database,
+their wires at the pins of the clock buffers stand 0.018 um from the M1 and
+M2 rails, which the default rule and the decks allow and the double spacing
+does not. The routing stage left them clean, but a new session's router
+counts them as violations (137 in its first iteration on the untouched
+1.0 GHz base) and reroutes the tree to clear them. For its own session the
+metal-only route therefore gives the rules the layers' default spacing,
+and restores it before the database is written. The nets keep their rules,
+because a net that loses its rule has all its wires written again. With
+the default spacing, the router's first iteration on the untouched base
+ends with no violation. Fill is never removed, and a clock net whose
+routing changes, or a violation left on a net that the change does not
+touch, stops the stage.
+
 Speed grades
 ------------
 

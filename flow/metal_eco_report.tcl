@@ -61,7 +61,7 @@ foreach {title nets} [list "whole block" {} "paths through touched nets" $timed]
     lappend row [fdi::eco_worst $path_delay $scene $nets]
   }
   lappend lines [format "%-28s %10.1f %10.1f %10.1f %10.1f" $title {*}$row]
-  if {$title ne "whole block" && [tcl::mathfunc::min {*}$row] < 0} {
+  if {$title ne "whole block" && ([tcl::mathfunc::min {*}[lrange $row 0 1]] < 0 || [tcl::mathfunc::min {*}[lrange $row 2 3]] < 5.0)} {
     set short 1
   }
 }
@@ -83,5 +83,5 @@ if {$route_violations > 0 || $antenna_violations > 0} {
   utl::error FLW 1044 "$route_violations routing and $antenna_violations antenna violations after the ECO route"
 }
 if {$short} {
-  utl::error FLW 1045 "a path through a touched net has negative slack after the ECO route"
+  utl::error FLW 1045 "a path through a touched net has negative setup slack, or hold slack under the floor of 5 ps, after the ECO route"
 }

@@ -225,3 +225,85 @@ Not checked
 - The mask's function in resets and reset_stress. The random vectors never
   saturate for sure, so these runs check the mask by reading it back, and
   fullscale checks its function after each kind of reset.
+
+Targeted mutants
+----------------
+
+The random draw of 50 mutants in the sign-off on the revision 1 RTL hit
+no line of ``eco/rev1/rtl.patch``. We therefore wrote ten mutants of
+exactly the changed lines of ``rtl/fdi_regs.sv``, one change each, in
+copies of ``build/eco/rev1/source`` outside the repository. Each copy
+got its own design file from ``scripts/eco_design_file.py``. Every
+mutant was built once and run with ``scripts/eco_bench.sh``, the
+revision 1 bench ``build/eco/rev1/source/tb/chengde_fdi_tb.sv`` and the
+twelve ``bench.plusargs`` runs of ``design.json``, on the same sources
+as above (``rtl.patch`` 44eb0d6e581c, ``tb.patch`` 098f85db27c5).
+The table gives the first failing line of the first failing run in
+the order of ``design.json``, without ``BENCH FAIL`` and the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - failing runs
+     - first failing line
+     - build / script (s)
+   * - 1. ``status_events`` takes ``saturation`` without the mask
+     - fullscale
+     - ``STATUS.saturation is 1 after 45 saturating frames under the mask (read 00000002) (test fullscale, cycle 11429)``
+     - 66 / 71
+   * - 2. ``read_value`` bit 8 is 0 for ``CTRL``
+     - programming, resets, reset_stress (both seeds), fullscale
+     - ``register 000 reads 000000f0, expected 000001f0 (test programming, cycle 3773)``
+     - 63 / 67
+   * - 3. the core reset leaves the mask
+     - resets, reset_stress (both seeds), fullscale
+     - ``register 000 reads 00000100, expected 00000000 (test resets, cycle 5082)``
+     - 58 / 62
+   * - 4. the mask is loaded from ``req_wdata[7]``
+     - programming, reset_stress (both seeds), fullscale
+     - ``register 000 reads 00000000, expected 00000100 (test programming, cycle 4014)``
+     - 57 / 60
+   * - 5. a ``FRAME`` write is a decode error again
+     - programming
+     - ``APB write of 000001ff to read-only 008 completed with pslverr (test programming, cycle 1613)``
+     - 61 / 66
+   * - 6. an ``ID`` write is a decode error again
+     - programming
+     - ``APB write of 00000000 to read-only 00c completed with pslverr (test programming, cycle 1673)``
+     - 63 / 68
+   * - 7. ``rsp_rdata[12]`` is 0
+     - workload, programming, resets, reset_stress (both seeds), fullscale
+     - ``register 00c reads 00000440, expected 00001440 (test workload, cycle 356)``
+     - 67 / 71
+   * - 8. ``rsp_rdata[12]`` is ``response[6]``
+     - every run but cadence
+     - ``FRAME reads 000011ff, newest frame 511 (test workload, cycle 13273)``
+     - 68 / 71
+   * - 9. the mask is loaded by any ``CTRL`` access, reads too
+     - resets, fullscale
+     - ``register 000 reads 000000f1, expected 000001f1 (test resets, cycle 16252)``
+     - 67 / 71
+   * - 10. the mask acts while it is 0
+     - fullscale
+     - ``STATUS.saturation is clear after its event (read 00000000 from cycle 5155) (test fullscale, cycle 5200)``
+     - 63 / 67
+
+Every mutant fails at least one run, so none survives and the bench
+needs no further test for these lines. The unmutated copy, built and run
+the same way, passes all twelve runs. Mutant 9 loads the zero that
+``read_register`` drives on ``apb_pwdata``, so the first ``CTRL``
+read-back under the mask clears it. Mutant 8 sets bit 12 on every read
+whose bit 6 is set (``CTRL``, ``STATUS`` and ``FRAME``), so 11 runs fail.
+
+Mutants 1, 5, 6 and 10 fail a single run, and mutant 9 two. To see that
+these catches do not rest on one seed, we ran the failing test of each
+with seeds 21 to 30 on the same mutant builds (fullscale for 1, 9 and
+10, programming for 5 and 6, resets for 9). All 60 runs fail.
+
+Builds ran on 4 threads, two mutants at a time, with a load average of
+12 to 15 from routing jobs on the same machine. The unmutated copy took
+72 s to build and 78 s in all. No run took more than 1.0 s.
+
+Not checked: mutants of the bench patch itself, and mutants of more
+than one changed line at once.
