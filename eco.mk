@@ -100,8 +100,14 @@ $(ECO_STAMPS)/change.done: $(ECO_STAMPS)/change.key | vars
 	$(ECO_ENV) $(OPENROAD) $(CURDIR)/flow/metal_eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_change.log
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
+# A route that stops on a pin without an access point (FLW-1067) names the
+# net and runs again from the changed database, up to three times.
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.key
-	$(ECO_ENV) $(OPENROAD) $(CURDIR)/flow/metal_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log
+	rm -f $(ECO_RESULTS)/6_0_eco_access.txt
+	for attempt in 1 2 3; do \
+	  $(ECO_ENV) $(OPENROAD) $(CURDIR)/flow/metal_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_route_$$attempt.log && break; \
+	  grep -q "FLW-1067" $(ECO_LOGS)/6_0_eco_route_$$attempt.log && [ $$attempt -lt 3 ] || exit 1; \
+	done
 	sha256sum $< | cut -d ' ' -f 1 > $@
 
 $(ECO_STAMPS)/report.done: $(ECO_STAMPS)/report.key

@@ -100,6 +100,27 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
+# Nets whose pins had no access point in an earlier attempt
+set access_list $::env(RESULTS_DIR)/6_0_eco_access.txt
+set access_nets {}
+set cleared {}
+if {[file exists $access_list]} {
+  set list [open $access_list]
+  set access_nets [split [string trim [read $list]] "\n"]
+  close $list
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$name eq "" || $net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set cleared $name $net
+}
+
 # WIRES OF THE TREE
 # The router writes the wires of every net of a rule again, with the same
 # shapes but without the taper of their pin stubs. A copy of each is kept,
@@ -117,45 +138,37 @@ foreach net [$block getNets] {
 # Fill stays. A route that has not converged by its 20th iteration has
 # stalled, and the report session stops the stage on its violations. The
 # router can stop with DRT-1231 (a pin without an access point) on a net
-# that the change did not touch, whose wires it had ripped up beside a new
-# one. That net's wires are cleared too, it keeps its guides, and the
-# router runs again.
+# that the change did not touch, which the 1.1 GHz base gives on its own.
+# The router leaves its partial work in the database then, so the session
+# names the net in 6_0_eco_access.txt and stops, and the stage runs it
+# again from the changed database with that net's wires cleared at the
+# start.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231} $message]} {
     error $message
   }
+  set list [open $access_list a]
   set found 0
   foreach {line inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $inst_name]
-    }
+    set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       continue
     }
     set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} {
-      continue
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $access_nets} {
+      puts $list [$net getName]
+      incr found
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set cleared [$net getName] $net
-    incr found
   }
+  close $list
   if {!$found} {
     utl::error FLW 1066 "detailed_route stopped with DRT-1231 on no net that can be cleared"
   }
-  utl::warn FLW 1067 "detailed_route stopped with DRT-1231: $found more nets cleared, attempt [expr {$attempt + 1}]"
+  utl::error FLW 1067 "detailed_route stopped with DRT-1231: $found more nets in [file tail $access_list] for the next attempt"
 }
 fdi::keepout_remove
 

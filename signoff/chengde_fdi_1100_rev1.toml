@@ -89,15 +89,16 @@ figure = "hold_slack_shift_FF_ns"
 min = 0.005
 
 # REVISION 1 TARGETS
-# The change is made in metal on spare cells alone. It touches about 60
-# nets, and the router may move a neighbour of each, never a clock net.
+# The change is made in metal on spare cells alone. It touches about 75
+# nets (74 in the 1.0 GHz grade, 76 in the 1.1 GHz grade), and the router
+# may move a few neighbours, never a clock net.
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 90
 
 # FROZEN
 # Cells, fill, pins, their order and the outline stay as in the grade's
