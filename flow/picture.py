@@ -12,6 +12,7 @@ colours = {
     "tap": 0xd0d0d0,
     "added": 0xc8c8c8,
     "spare": 0x000000,
+    "used": 0xffd700,
     "pin": 0x000000,
     "outline": 0x000000,
     "M5": 0x1f77b4,
@@ -53,6 +54,9 @@ with open(boxes_file) as lines:
         elif kind == "cell" and mode == "cells":
             unit = fields[1]
             x0, y0, x1, y1 = add(unit, fields[2:6])
+            if unit == "used":
+                grow = 0.6
+                top.shapes(layer(unit)).insert(pya.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
             total = labels.setdefault(unit, [0.0, 0.0, 0])
             total[0] += (x0 + x1) / 2
             total[1] += (y0 + y1) / 2
@@ -69,7 +73,7 @@ with open(boxes_file) as lines:
 
 # Unit names at the centre of their cells
 for unit, (sum_x, sum_y, count) in labels.items():
-    if unit in ("tap", "macro", "added", "spare") or count < 50:
+    if unit in ("tap", "macro", "added", "spare", "used") or count < 50:
         continue
     top.shapes(layer("label")).insert(pya.DText(unit, sum_x / count, sum_y / count))
 
@@ -86,7 +90,7 @@ units = sorted(name for name in layers if name not in colours and name != "label
 for position, name in enumerate(units):
     colours[name] = palette[position % len(palette)]
 
-order = ["tap", "added"] + units + ["spare", "macro", "M5", "M6", "M8", "M9", "pin", "outline", "label"]
+order = ["tap", "added"] + units + ["spare", "used", "macro", "M5", "M6", "M8", "M9", "pin", "outline", "label"]
 for name in order:
     if name not in layers:
         continue

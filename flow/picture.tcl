@@ -18,7 +18,17 @@ puts $out "core [box_um [$block getCoreArea]]"
 # CELLS
 # The unit is the first level of the instance name. Cells that the flow
 # adds have no hierarchy and are drawn by their kind, the spare clusters
-# apart.
+# apart, and the spares that an ECO used (PICTURE_USED) apart again.
+set used {}
+if {[info exists ::env(PICTURE_USED)]} {
+  set list [open $::env(PICTURE_USED)]
+  foreach line [split [read $list] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+      dict set used $line 1
+    }
+  }
+  close $list
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced]} {
@@ -29,6 +39,8 @@ foreach inst [$block getInsts] {
     set unit macro
   } elseif {[string match TAPCELL* [$master getName]]} {
     set unit tap
+  } elseif {[dict exists $used $name]} {
+    set unit used
   } elseif {[string match spare_* $name]} {
     set unit spare
   } elseif {[regexp {^([^./]+)[./]} $name -> top]} {

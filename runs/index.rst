@@ -275,6 +275,15 @@ give the figure.
      - 0
      - 60,751
      - 
+   * - :doc:`rev1-1`
+     - revision 1 as a metal-only ECO on the 1.4 release databases of both grades, own configurations: every check passes but rebuilt and record (views not yet committed, no recorded row); 0 cells added, no clock net rerouted (1.0 GHz / 1.1 GHz)
+     - +32.3 / +18.8
+     - 
+     - +9.9 / +5.7
+     - 
+     - 0
+     - 60,751 / 65,773
+     - 9,374 / 9,912
    * - :doc:`rev1-bench`
      - revision 1 bench (eco/rev1/tb.patch) on both RTL revisions: passes all twelve runs on revision 1, each bench fails on the other revision
      - 
@@ -319,3 +328,4 @@ Records
    release-1.4
    rehearsal-1
    rev1-bench
+   rev1-1

@@ -60,6 +60,23 @@ them.
 
 ## Status
 
+Release 1.5 is in preparation. It is revision 1 of both grades, a change
+of the register map (`ID` 0x1440, writes to `FRAME` and `ID` without
+error, `CTRL[8]` `saturation_mask`; [doc/interface.rst](doc/interface.rst))
+made in metal alone on the spare cells of the 1.4 base layers by
+`eco/rev1/change.tcl`, with its RTL, bench and reset-bench patches in
+`eco/rev1/`. On the 1.4 release databases ([runs/rev1-1.rst](runs/rev1-1.rst))
+both grades' revision 1 pass every check of their own configurations but
+`rebuilt` and `record` (the views have been committed since, and the rows
+come with the release run), with 0 cells added, no clock net rerouted,
+76 and 77 nets rerouted, hold at FF +9.9 ps (1.0 GHz) and +5.7 ps
+(1.1 GHz), and every own check passing. The bench for revision 1 and its
+cross runs are in [runs/rev1-bench.rst](runs/rev1-bench.rst). Still open
+for 1.5: the release run from one clean clone (both bases rebuilt and
+compared with the committed base-layer digests, revision 1 recorded and
+run with `--release`) and the release notes. The table below is still
+release 1.4's.
+
 Closed in release 1.4: both grades at SIGNOFF PASS with the hold floor as
 a goal, every own check passing (the spare check among them), the spare
 cells of both grades, the routed hold repair on the extracted route, and
@@ -127,9 +144,12 @@ It runs the model's tests, the four-state reset check, the unit benches, the
 sign-off function groups on the RTL (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the 1.1 GHz grade's settings check and its bench at 909 ps, the
 flow of both grades through placement side by side with their checks and
-`signoff run --early`, the floorplan check of both, and the spare check on both placements with its spoilt copies. `make signoff` builds the block to GDS, runs the whole sign-off and our own
+`signoff run --early`, the floorplan check of both, the spare check on both placements with its spoilt copies, and revision 1's patched copies of both grades with its bench in its sign-off configuration. `make signoff` builds the block to GDS, runs the whole sign-off and our own
 checks on the final design (`make own-checks`: stage balance, fanout, SLVT
-share, scan flush, four-state reset, spare cells), and fails where either misses. `make views` writes the hand-off views ([doc/integration.rst](doc/integration.rst)), which `make signoff` builds first and reads back with `make views-check`.
+share, scan flush, four-state reset, spare cells, and the base layers against
+the committed digest `views/base_layers.txt` or `views/1100/base_layers.txt`),
+then does the same for the grade's revision 1 (`make metal-eco-signoff
+ECO=rev1`), and fails where any misses. `make views` writes the hand-off views ([doc/integration.rst](doc/integration.rst)), which `make signoff` builds first and reads back with `make views-check`.
 Every flow, sign-off and view target takes `GRADE=1100` for the 1.1 GHz
 grade, whose build lies in the flow variant `1100` beside the 1.0 GHz
 grade's (`build/flow/results/asap7/chengde_fdi/1100`, `build/views_1100`,
@@ -143,9 +163,16 @@ routed again. It writes the flow variant `base_NAME` (`1100_NAME` with
 `GRADE=1100`), with its final database, GDS and `6_0_eco.rpt` (cells added,
 nets rerouted, setup and hold of the touched paths). An ECO's RTL and bench
 patch, if it has one, is applied to a copy of the sources in
-`build/eco/NAME/source`. `make metal-eco-signoff ECO=NAME` runs and records
-its own sign-off configuration, `signoff/chengde_fdi_NAME.toml`
-(`chengde_fdi_1100_NAME.toml`).
+`build/eco/NAME/source` (`build/eco/NAME_1100/source`), with a design file
+of its own, and `make metal-eco-synth ECO=NAME` synthesises that copy with
+the base's script for the equivalence check. `make metal-eco-views ECO=NAME`
+writes the ECO's views into `build/views_NAME` (`build/views_1100_NAME`).
+`make metal-eco-signoff ECO=NAME` builds those, runs its own sign-off
+configuration, `signoff/chengde_fdi_NAME.toml` (`chengde_fdi_1100_NAME.toml`),
+the own checks on its database and the read-back of its views
+(`ECO_SIGNOFF_ARGS=--record` records it). A metal-only route keeps every
+clock net's wires and stops if one changes. `make base-digest` writes the
+digest of the grade's base layers.
 `make mutant-proofs` runs the proofs of the mutants that survive the testbench
 ([doc/verification.rst](doc/verification.rst)) in 3 to 5 minutes, outside CI. Each flow stage reruns only when the content of its inputs
 changes.
@@ -160,10 +187,10 @@ changes.
 | `constraints/` | SDC for `func` and `shift`, the grades' core periods and the 1.1 GHz grade's mode files |
 | `flow/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock, routing hooks on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
-| `eco/` | metal-only ECOs on the final database, one folder each |
+| `eco/` | metal-only ECOs on the final database, one folder each: `rehearsal`, and `rev1` (revision 1 with its patches) |
 | `scripts/` | own checks: floorplan, SLVT share, fanout, stage balance, reset, scan flush, grade settings, LEF of two grades, spare cells; the wires that a metal-only ECO changed; cell and hold breakdown, path classes and drop projection of a database |
 | `doc/` | specification, interface, units, design review, model and verification notes |
-| `views/` | abstract LEF and Liberty views of the block, as `make views` writes them; the 1.1 GHz grade's in `views/1100/` |
+| `views/` | abstract LEF and Liberty views of the block, as `make views` writes them; the 1.1 GHz grade's in `views/1100/`, revision 1's in `views/rev1/` and `views/1100/rev1/`; the spare lists and base-layer digests |
 | `runs/` | run table and records |
 
 ## Tools
