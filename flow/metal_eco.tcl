@@ -62,6 +62,40 @@ proc fdi::eco_distance {inst_a inst_b} {
     + abs(([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2)}]]
 }
 
+# Clock cells between a clock pin and its port: the port's name, or the
+# first clock gate on the way
+proc fdi::eco_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return "gate [$driver getName]"
+    }
+    set next NULL
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set next [$candidate getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # A spare is free while its inputs sit on a tie net of its cluster and its
 # output is open
 proc fdi::eco_spare_free {inst} {

@@ -1,40 +1,6 @@
 set block [ord::get_db_block]
 set register_patterns {u_bank*.capture* u_bank*.write_port*.u_port.*}
 
-# Clock cells between a clock pin and its port: the port's name, or the
-# first clock gate on the way
-proc fdi::eco_clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return "gate [$driver getName]"
-    }
-    set next NULL
-    foreach candidate [$driver getITerms] {
-      if {[$candidate isInputSignal]} {
-        set next [$candidate getNet]
-        break
-      }
-    }
-    set net $next
-  }
-  return ""
-}
-
 # Functional loads of a register output: every input but a scan input
 proc fdi::eco_loads {net} {
   set loads {}

@@ -136,35 +136,6 @@ set core_reset_n [rev1::pin_net [rev1::register u_regs.core_ready] D]
 # CTRL bits behind the register file's clock gate, whose enable is open
 # whenever a write is performed, so a flop on clk that reloads its own value
 # outside the CTRL write is the same register.
-proc rev1::clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set next NULL
-    foreach candidate [$driver getITerms] {
-      if {[$candidate isInputSignal]} {
-        set next [$candidate getNet]
-        break
-      }
-    }
-    set net $next
-  }
-  return ""
-}
-
 lassign [rev1::anchor {} [list $bit8_register $error_register]] x y
 set mask ""
 set nearest Inf
@@ -173,7 +144,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set d [[$inst findITerm D] getNet]
-  if {$d eq "NULL" || ![string match spare_*_low [$d getName]] || [rev1::clock_root [$inst findITerm CLK]] ne "clk"} {
+  if {$d eq "NULL" || ![string match spare_*_low [$d getName]] || [fdi::eco_clock_root [$inst findITerm CLK]] ne "clk"} {
     continue
   }
   lassign [rev1::centre $inst] cx cy
