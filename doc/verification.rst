@@ -43,6 +43,14 @@ stand as survivors in ``mutants/mutants.csv``:
      - ``u_fft.g_lane[1].u_lane_rotator.phase[2]`` inverted at the Q pin
      - proved equivalent at the rotator's ports
 
+The revision 1 configurations draw their mutants from the patched copy of
+the RTL. In both grades' runs of rev1-1 (runs/rev1-1.rst) the draw gave
+the same three survivors, in modules that the patch leaves as they are, so
+the proofs below cover them too. That draw hit no line of the revision 1
+change. Ten mutants of exactly the changed lines were run against the
+revision 1 bench, and every one fails at least one run
+(runs/rev1-bench.rst, "Targeted mutants").
+
 The proofs are in ``formal/`` and run with ``make mutant-proofs``, which
 takes 3 to 5 minutes and stays out of ``make ci``. Each proof builds its
 mutant from the elaborated RTL with Yosys commands (``mutate`` on the
