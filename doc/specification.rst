@@ -782,10 +782,11 @@ does not. The routing stage left them clean, but a new session's router
 counts them as violations (137 in its first iteration on the untouched
 1.0 GHz base) and reroutes the tree to clear them. For its own session the
 metal-only route therefore gives the rules the layers' default spacing,
-and restores it before the database is written. The nets keep their rules,
-because a net that loses its rule has all its wires written again. With
-the default spacing, the router's first iteration on the untouched base
-ends with no violation. Fill is never removed, and a clock net whose
+and restores it before the database is written. With the default
+spacing, the router's first iteration on the untouched base ends with no
+violation. The router still writes the tree's wires again, with the same
+shapes but without the taper of their pin stubs, so the session keeps a
+copy of them and puts it back once the shapes are shown to be unchanged. Fill is never removed, and a clock net whose
 routing changes, or a violation left on a net that the change does not
 touch, stops the stage.
 

@@ -27,9 +27,8 @@ close $list
 # untouched 1.0 GHz base) and reroutes the tree to clear them. For this
 # session the rules keep their widths and take the layers' default
 # spacing, so that the router takes the tree's wires as they are (no
-# violation in the first iteration on the untouched base). The nets keep
-# their rules, since a net that loses its rule has its wires written again,
-# and the spacing is restored before the database is written.
+# violation in the first iteration on the untouched base). The spacing is
+# restored before the database is written.
 set tech [[ord::get_db] getTech]
 set relaxed {}
 foreach rule [$block getNonDefaultRules] {
