@@ -184,5 +184,19 @@ of the base and of the revision 1 database. The views of both read back
 
 The used spares of the 1.0 GHz grade in yellow, the free clusters in black.
 
-Not run: the release run (clean rebuild of both bases, ``--release``), and
-any revision 1 sign-off with the recorded rows.
+Clean rebuild of the 1.0 GHz base
+---------------------------------
+
+To see that ``make`` still rebuilds the frozen base with the revision 1
+files in the tree (E1), a clean clone of b582004 with an empty build ran
+``make final``. Its ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``,
+``5_3_fillcell.odb`` and ``5_4_twin.odb`` equal the 1.4 release build's
+byte for byte, its netlist differs only in the source paths that Yosys
+writes into attributes, and the extraction of the routed ECO stage only in
+its date. The rebuild had reached the base's routed hold ECO (the same 145
+violations as in 1.4, then its clean-up rounds) when the session ended, so
+the final database and its digest compare were not reached.
+
+Not run: the release run (clean rebuild of both bases to the end with the
+digest compare, ``--release``), and any revision 1 sign-off with the
+recorded rows.
