@@ -283,15 +283,17 @@ Collisions and special cases
      - the stream catches up with frames back to back; no frame is skipped
    * - offset field written with 31
      - ``apb_pslverr``, register unchanged
-   * - stream stalled until frame m + 32 reaches the router (about
-       16 × (31 − offset) cycles)
-     - words already read go out; the rest of frame m is dropped without
-       ``last``; ``STATUS.overflow[s]`` is set; the stream goes on with the
-       oldest whole frame
+   * - stream stalled until frame m + 32 reaches the router
+       (16 × (31 − offset) − 1 cycles after frame m is old enough, with
+       frames back to back)
+     - words already read (at most five not yet taken) go out; the rest of
+       frame m is dropped without ``last``; ``STATUS.overflow[s]`` is set;
+       the stream goes on with the oldest whole frame
    * - stream enable set
      - the first frame is the first one that completes after the enable
    * - stream enable cleared
-     - the stream finishes the frame that it has started, then stops
+     - the stream finishes the frame that it has started, or loses it as a
+       stalled stream does, then stops
    * - converter beat missing, or a beat in the empty cycle
      - ``STATUS.cadence_error``; the group is dropped and its number reused;
        the framer locks again at a beat after an empty cycle, at least 16
@@ -336,18 +338,21 @@ Reset lengths
    * - ``rst_n``
      - 40 ns
      - the APB side sees the reset at the second or third ``pclk`` edge after
-       ``rst_n`` falls; an access whose setup edge is the first or second
-       ``pclk`` edge after ``rst_n`` rises completes with ``apb_pslverr``, one
-       at the third edge may go either way, and one from the fourth edge on
+       ``rst_n`` falls; an access whose setup edge is the first ``pclk``
+       edge after ``rst_n`` rises completes with ``apb_pslverr``, one at the
+       second edge may go either way, and one from the third edge on
        completes normally
    * - ``presetn``
      - 40 ns
      - an APB access that starts in the first ``pclk`` cycle after
        ``presetn`` rises waits with ``apb_pready`` low until the APB side is
-       out of reset, then completes normally
+       out of reset, then completes normally, or with ``apb_pslverr`` while
+       the APB side still sees the core in reset (see the ``rst_n`` row)
 
 APB timing
 ----------
+
+The setup edge is the ``pclk`` edge that starts the setup cycle.
 
 Counted in ``pclk`` cycles from the setup edge to the edge that samples
 ``apb_pready`` high:
@@ -360,9 +365,12 @@ Counted in ``pclk`` cycles from the setup edge to the edge that samples
    * - register access, error decodes and map reads included
      - 5
    * - map write (applied between frames, up to 16 ``clk`` cycles)
-     - 5 or 6
+     - 5 to 7
+   * - map write whose setup follows a completion at once, or comes in the
+       first cycle after ``presetn`` rises
+     - 6 to 8
    * - access whose setup follows a completion at once
-     - 6
+     - 6, or 5 after a refused transfer
    * - refused while the core is seen in reset
      - 2
    * - setup in the first cycle after ``presetn`` rises

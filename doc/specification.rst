@@ -139,9 +139,10 @@ after the group's first beat is captured and carries the overlap in its
 first four cycles and beat i of the group in cycle 4 + i. A beat is delayed by
 5 − ⌊i/3⌋ cycles between the converter register and the FFT input register.
 If the group is dropped after its slot has started, the slot still runs for 16
-cycles and the frame is marked cancelled. From the cycle in which the framer
-sees the error, the rest of the slot carries zeros. The content of a cancelled
-slot shows at the ports only through ``STATUS.saturation``.
+cycles and the frame is marked cancelled. If the framer sees the error c
+cycles after the group's first beat, slot cycles c to 15 carry zeros. The
+content of a cancelled slot shows at the ports only through
+``STATUS.saturation``.
 The FFT carries a cancelled frame to its output like any other, and the router
 writes none of its bins.
 
@@ -391,15 +392,20 @@ and the 5-bit offset from ``OFFSET{s}``.
   every word. The stream follows the valid/ready rules: valid and data hold
   until ready.
 - Clearing the stream enable takes effect at the stream's next frame
-  boundary. A frame whose first word has been read from the SRAM is finished.
+  boundary. An enable that is set again before that boundary leaves the
+  stream running. A frame whose first word has been read from the SRAM is
+  finished.
 
-Slot m mod 32 is rewritten once frame m + 32 reaches the router, so a stream
-can stall for about 16 × (31 − offset) cycles before its frame is lost. Each
-time a whole frame n reaches the router, every enabled read controller
-compares n with m + 32. This happens in every cycle, also while the stream is
-stalled, so no stall length can hide a loss behind the 8-bit wrap. On a match
-the controller stops reading frame m. Words already read go out; the rest of
-the frame is dropped without ``sub{s}_last``. ``STATUS.overflow[s]`` is set,
+Slot m mod 32 is rewritten once frame m + 32 reaches the router. With
+frames back to back, frame m + 32 reaches the router 16 × (31 − offset) − 1
+cycles after frame m becomes old enough, and a stream that has not read all
+eight words of frame m by then loses it. Each time a whole frame n reaches
+the router, every read controller that is enabled, or still finishing a
+frame after its enable was cleared, compares n with m + 32. This happens in
+every cycle, also while the stream is stalled, so no stall length can hide a
+loss behind the 8-bit wrap. On a match the controller stops reading frame m.
+Words already read (at most five not yet taken) go out; the rest of the
+frame is dropped without ``sub{s}_last``. ``STATUS.overflow[s]`` is set,
 and the stream goes on with the oldest whole frame, n − 31, under the usual
 rules.
 
@@ -484,9 +490,9 @@ Core reset alone
    enable, and each of them cleared its slot's bits when it reached the
    router. An APB access during the core reset completes with
    ``apb_pslverr`` and has no effect. The APB side sees the core reset
-   through a synchronizer and treats the core as in reset until three
-   ``pclk`` edges after the core's own reset has ended. The pass-through is
-   not reset.
+   through a synchronizer and treats the core as in reset until the second
+   or third ``pclk`` edge after ``rst_n`` rises. The pass-through is not
+   reset.
 
 APB reset alone
    The APB slave and its side of the bridge return to idle and drop the
