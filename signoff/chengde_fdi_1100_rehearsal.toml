@@ -117,7 +117,7 @@ reason = "the APB slave takes each transfer at its setup edge and completes it i
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata"]
+names = ["apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a writable bit above bit 8 (CTRL and STATUS [7:0], OFFSET [4:0], MAP [8:0]), so write data bits 31 to 9 are never read"
 
 [[allow]]
