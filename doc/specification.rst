@@ -605,8 +605,15 @@ The core was sized from the synthesized netlist as (cell area + SRAM area) /
 7,755 um² of cells and eight SRAMs of 8.36 x 33.6 um (2,247 um²) this gave a
 core of 175.446 x 110.160 um (3,249 sites by 51 rows) inside a 2.16 um
 margin, a die of 179.766 x 114.480 um (run place-1 in runs/). This outline
-is frozen with the RTL, and the floorplan uses it as it stands. The scan swap
-that follows adds about 780 um², which puts the placed utilization at 56%.
+is frozen with the RTL, and the floorplan uses it as it stands.
+
+The starting utilization misses its 52% target. The scan swap in the
+floorplan step adds 783 um² to the 7,775 um² of cells, so the floorplan
+with the scan flops starts at 55.9%, 3.9 points over the target and 1.9
+points over the floorplan check's band of 50 to 54% (run checks-1). In the
+frozen outline, 52% would need 755 um² less cell area, about 9% of the
+cells, which only logic taken out to reach a size would give. The miss is
+listed in ``signoff/pending``.
 
 SRAM band
 ~~~~~~~~~

@@ -1,5 +1,4 @@
 # SIZED FLOORPLAN
-# The starting utilization is judged on the floorplan as sized, before the swap.
 write_db $::env(RESULTS_DIR)/2_1_floorplan_sized.odb
 
 # SCAN FLOPS

@@ -28,14 +28,63 @@ SIDES = [
 ]
 CHAINS = 16
 PCLK_CHAIN = 15
+PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+PENDING_KEY = "check_floorplan"
 
 failures = []
+figures = {}
 
 
 def judge(name, good, figure):
     print(f"{'PASS' if good else 'FAIL'} {name}: {figure}")
+    figures[name] = figure
     if not good:
         failures.append(name)
+
+
+# LISTED MISSES
+# A row of signoff/pending under this check's key names the judgement that
+# it lists and gives its figure. A miss is open only while its row holds the
+# figure of this run, and a row whose judgement passes is an error.
+def listed_rows():
+    if not PENDING.exists():
+        fail(f"no {PENDING}")
+    rows = []
+    for line in PENDING.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if key == PENDING_KEY:
+            judgement, _, text = reason.strip().partition(" ")
+            rows.append((judgement, text))
+    return rows
+
+
+def verdict():
+    rows = listed_rows()
+    listed, problems = [], []
+    for judgement, text in rows:
+        if judgement not in figures:
+            problems.append(f"row for unknown judgement {judgement}")
+        elif judgement not in failures:
+            problems.append(f"row for {judgement}, which passes")
+    for name in failures:
+        number = re.match(r"[\d.]+%?", figures[name])
+        if any(judgement == name and number and number[0] in text for judgement, text in rows):
+            listed.append(name)
+        else:
+            problems.append(f"{name} failed and has no row with its figure {number[0] if number else figures[name]!r}")
+    for problem in problems:
+        print(f"FAIL pending: {problem}")
+    if problems:
+        print(f"FAIL check_floorplan: {len(failures)} failed {failures}, {len(listed)} of them listed with this figure in "
+              f"signoff/pending, {len(problems)} problems with the list")
+        return 1
+    if listed:
+        print(f"OPEN check_floorplan: {len(listed)} failed {listed}, each listed with its figure in signoff/pending")
+        return 0
+    print("PASS check_floorplan: 0 failed []")
+    return 0
 
 
 def side_of(die, x, y):
@@ -251,7 +300,7 @@ def chains(design, masters):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("floorplan", help="DEF or database of the floorplan")
+    parser.add_argument("floorplan", help="DEF or database of the floorplan with the scan flops")
     parser.add_argument("placed", help="DEF or database after global placement and scan stitching")
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
     arguments = parser.parse_args()
@@ -264,8 +313,7 @@ def main():
     layers(design, boxes)
     settings(arguments.config)
     chains(design, masters)
-    print(f"{'FAIL' if failures else 'PASS'} check_floorplan: {len(failures)} failed {failures}")
-    sys.exit(1 if failures else 0)
+    sys.exit(verdict())
 
 
 if __name__ == "__main__":
