@@ -40,8 +40,8 @@ ci-place:
 	exit $$status
 
 ci-floorplan: ci-place
-	python3 scripts/check_floorplan.py $(RESULTS)/2_1_floorplan_sized.odb $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py $(GRADE_RESULTS_1100)/2_1_floorplan_sized.odb $(GRADE_RESULTS_1100)/3_place.odb
+	python3 scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py $(GRADE_RESULTS_1100)/2_1_floorplan.odb $(GRADE_RESULTS_1100)/3_place.odb
 
 # The spares as placed must equal the committed lists, and the spare check
 # must fail on spoilt copies of the placed database.
@@ -52,9 +52,11 @@ ci-spares: ci-place
 	  --placed $(WORK)/reports/asap7/chengde_fdi/1100/3_spares.csv --chains $(WORK)/reports/asap7/chengde_fdi/1100/3_scan_chains.txt
 	tests/check_spares/run.sh $(RESULTS)/3_place.odb views/spares.csv
 
-# Revision 1: its patches apply to a copy for each grade, and the patched
-# bench passes on the patched RTL, as its sign-off configuration runs it.
+# Revision 1: its patches apply to a copy for each grade, the patched bench
+# passes on the patched RTL and reaches its coverage, as its sign-off
+# configuration runs them, and catches every mutant of the changed lines.
 ci-revision:
 	$(MAKE) --no-print-directory metal-eco-source ECO=rev1
 	$(MAKE) --no-print-directory metal-eco-source ECO=rev1 GRADE=1100
-	signoff run signoff/chengde_fdi_rev1.toml --only lock,design,bench --out $(CI_BUILD)/function_rev1
+	signoff run signoff/chengde_fdi_rev1.toml --only lock,design,bench,coverage --out $(CI_BUILD)/function_rev1
+	bash tests/rev1_mutants/run.sh build/eco/rev1/source $(CI_BUILD)/rev1_mutants

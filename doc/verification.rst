@@ -47,9 +47,12 @@ The revision 1 configurations draw their mutants from the patched copy of
 the RTL. In both grades' runs of rev1-1 (runs/rev1-1.rst) the draw gave
 the same three survivors, in modules that the patch leaves as they are, so
 the proofs below cover them too. That draw hit no line of the revision 1
-change. Ten mutants of exactly the changed lines were run against the
-revision 1 bench, and every one fails at least one run
-(runs/rev1-bench.rst, "Targeted mutants").
+change. Ten mutants of exactly the changed lines are in
+``tests/rev1_mutants/mutants.patch``, each turned on by ``+mutant=N`` in
+one build of the patched copy, and ``make ci`` runs them against the
+revision 1 bench with ``tests/rev1_mutants/run.sh``. Every one fails at
+least one run (runs/checks-1.rst, and runs/rev1-bench.rst, "Targeted
+mutants", for the first run in ten separate copies).
 
 The proofs are in ``formal/`` and run with ``make mutant-proofs``, which
 takes 3 to 5 minutes and stays out of ``make ci``. Each proof builds its

@@ -293,6 +293,15 @@ give the figure.
      - 
      - 
      - 
+   * - :doc:`checks-1`
+     - placement of both grades at 042f530 and of one mutated RTL: the floorplan check on the floorplan with the scan flops (utilization 55.9%, listed), the bitwise write data allowance, revision 1's mutants in CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -329,3 +338,4 @@ Records
    rehearsal-1
    rev1-bench
    rev1-1
+   checks-1

@@ -12,9 +12,12 @@ in a second speed grade at 1.1 GHz, and an APB slave at 100 MHz.
 
 ![routed chengde_fdi](runs/images/chengde_fdi.png)
 
-Release 1.4, **signed off** in two speed grades, 1.0 GHz and 1.1 GHz
-(909 ps, `GRADE=1100`, for a converter at 3.3 GS/s), with the same RTL,
-outline and pins. It adds 71 clusters of spare cells (1,207 cells, 147 um²)
+Release 1.4 in two speed grades, 1.0 GHz and 1.1 GHz (909 ps,
+`GRADE=1100`, for a converter at 3.3 GS/s), with the same RTL, outline and
+pins. It reaches SIGNOFF PASS in both grades but is **not signed off** in
+full: the floorplan check, which judges the floorplan with the scan flops
+in it, finds the starting utilization at 55.9% against 52%, a miss listed
+in `signoff/pending` ([runs/checks-1.rst](runs/checks-1.rst)). It adds 71 clusters of spare cells (1,207 cells, 147 um²)
 to the base layers of both grades for changes in metal alone, hold repair
 on the extracted route in the routed ECO stage, and a metal-only ECO stage
 (`make metal-eco`), rehearsed once on the 1.0 GHz base
@@ -26,7 +29,7 @@ its routed ECO stage and the stages after it run again at a7dc6c8 (the
 database came out the same file), then `make signoff
 SIGNOFF_ARGS=--record` and `signoff run --release` for each on its build,
 at the release commit e906ce6 (the 1.1 GHz grade's `make signoff` at
-a7dc6c8, on the same database). Both give SIGNOFF PASS at `make signoff` (29 groups passed each, the hold floor goals among them) and at `--release` (30 passed each), and every own check passes on both
+a7dc6c8, on the same database). Both give SIGNOFF PASS at `make signoff` (29 groups passed each, the hold floor goals among them) and at `--release` (30 passed each), and every own check of `make own-checks` passes on both
 ([doc/release-1.4.rst](doc/release-1.4.rst)). Release 1.3 builds from a
 checkout of commit 9d78735, 1.2 is its 1.0 GHz grade, and release 1.1
 builds from a checkout of commit 569561b.
@@ -48,6 +51,7 @@ builds from a checkout of commit 569561b.
 | fanout of FFT control, twiddle address, map lookup | at most 32 sinks | 14, 20, 30 | 14, 20, 30 |
 | SLVT share | at most 32% of cells | 12.7% | 11.9% |
 | outline | die at most 20,580 um², about 1.6:1 | 179.766 x 114.480 um (1.57:1) | the same, with the same pins (`scripts/compare_lef.py`) |
+| starting utilization | 52%, with full scan | **55.9%, missed** (own check, run checks-1) | **55.9%, missed** (own check, run checks-1) |
 | routing layers | signals M1 to M7, supplies M8 and M9 | M2 to M7, `signoff` routing passes | M2 to M7, `signoff` routing passes |
 | static IR drop | 2% per rail, 2.5 mW per SRAM (2.75 mW at 1.1 GHz) | 0.97% VDD, 1.80% VSS | 0.69% VDD, 0.72% VSS |
 | size | about 48,000 cells | 56,113 synthesized, 60,751 after routing, spares included | 56,113 synthesized, 65,773 after routing, spares included |
@@ -78,18 +82,21 @@ run with `--release`) and the release notes. The table below is still
 release 1.4's.
 
 Closed in release 1.4: both grades at SIGNOFF PASS with the hold floor as
-a goal, every own check passing (the spare check among them), the spare
+a goal, every check of `make own-checks` passing (the spare check among them), the spare
 cells of both grades, the routed hold repair on the extracted route, and
 the metal-only ECO stage with its configuration, and its rehearsal on the
 1.0 GHz base, a register cloned onto a spare flop, which gave SIGNOFF PASS
 in its own configuration with 0 cells added and 70 nets rerouted
 ([runs/rehearsal-1.rst](runs/rehearsal-1.rst)). Still closed
-from 1.3: every target of the table, timing in both modes at every corner,
+from 1.3: every target of the table but the starting utilization, timing in both modes at every corner,
 routing, DRC and LVS, IR drop, the hand-off views of both grades, read back
 against the sign-off's figures (`make views-check`), and the three
 surviving mutants, each proved equivalent by `make mutant-proofs`
 ([doc/verification.rst](doc/verification.rst); `bc_start` in `func` only).
-`signoff/pending` is empty. The spare builds before the release are
+`signoff/pending` lists one miss, the starting utilization of 55.9%
+against 52% (3.9 points over), which the frozen outline cannot reach
+without logic taken out ([doc/specification.rst](doc/specification.rst),
+"Size"). The spare builds before the release are
 [spares-1](runs/spares-1.rst) (global route of both grades, and the tie net
 names that the 1.1 GHz sign-off found), and the 1.1 GHz grade's history is
 in [grade-0](runs/grade-0.rst) to [grade-3](runs/grade-3.rst).
@@ -144,7 +151,13 @@ It runs the model's tests, the four-state reset check, the unit benches, the
 sign-off function groups on the RTL (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the 1.1 GHz grade's settings check and its bench at 909 ps, the
 flow of both grades through placement side by side with their checks and
-`signoff run --early`, the floorplan check of both, the spare check on both placements with its spoilt copies, and revision 1's patched copies of both grades with its bench in its sign-off configuration. `make signoff` builds the block to GDS, runs the whole sign-off and our own
+`signoff run --early`, the floorplan check of both (a miss listed in `signoff/pending` with its
+figure reads OPEN and passes; an unlisted miss, a changed figure or a row
+for a judgement that passes fails), the spare check on both placements with
+its spoilt copies, and revision 1's patched copies of both grades with its
+bench and coverage in its sign-off configuration and the ten mutants of its
+changed lines (`tests/rev1_mutants/run.sh`, one build, each mutant turned
+on by `+mutant=N`). `make signoff` builds the block to GDS, runs the whole sign-off and our own
 checks on the final design (`make own-checks`: stage balance, fanout, SLVT
 share, scan flush, four-state reset, spare cells, and the base layers against
 the committed digest `views/base_layers.txt` or `views/1100/base_layers.txt`),
