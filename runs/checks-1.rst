@@ -30,7 +30,12 @@ now reads ``2_1_floorplan.odb``, which the step writes after the swap.
    FAIL utilization: 55.9% (8559 um2 cells + 2247 um2 macros in 19327 um2 core)
    OPEN check_floorplan: 1 failed ['utilization'], each listed with its figure in signoff/pending
 
-Every other judgement of the check passes on both grades. The outline is
+Every other judgement of the check passes on both grades. The sentence
+in ``flow/scan_swap.tcl`` that said the check judges the sized floorplan is
+removed. CI's build at 391098e gave ``2_1_floorplan.odb`` and
+``3_place.odb`` of both grades with the same sha256 as the build of
+042f530 (99ad9309881c and f4ab043dee36 at 1.0 GHz, 17ad42c0336e and
+9e8d7a399b9c at 1.1 GHz), and the check gave the same lines there. The outline is
 frozen, and 52% in it would need 755 um² less cell area, about 9% of the
 cells. No logic is taken out to reach a size, so the miss stands in
 ``signoff/pending`` under the key ``check_floorplan`` with its figure, and
@@ -110,3 +115,10 @@ the patch does not hold and so changes nothing, the script ends with
 
 The sign-off's random draw of mutants on revision 1 still runs only in
 ``make signoff``, and it hits none of the changed lines.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 391098e with an empty ``HOME`` passed in
+16 min 3 s, with the floorplan check OPEN on both grades, revision 1's
+coverage at 3 of 3 items and all ten mutants caught.
