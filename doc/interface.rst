@@ -368,7 +368,7 @@ Counted in ``pclk`` cycles from the setup edge to the edge that samples
      - 5 to 7
    * - map write whose setup follows a completion at once, or comes in the
        first cycle after ``presetn`` rises
-     - 6 to 8
+     - 6 to 8, or 5 to 7 after a refused transfer
    * - access whose setup follows a completion at once
      - 6, or 5 after a refused transfer
    * - refused while the core is seen in reset

@@ -113,7 +113,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the APB slave takes each transfer at its setup edge and completes it in a later access cycle, so the access phase needs no decode of apb_penable"
+reason = "the APB slave takes each transfer at the first pclk edge that samples apb_psel and completes it in a later access cycle, so the access phase needs no decode of apb_penable"
 
 [[allow]]
 what = "unread_input"

@@ -806,8 +806,8 @@ module fdi_apb_tb;
     $display("timing: register access 5, back to back 6, map write 5 (%0d times) or 6 (%0d times) pclk cycles, worst map latency %0d clk cycles", histogram[5], histogram[6], map_latency_seen);
   endtask
 
-  // Core reset window: the setup edge of an access is the n-th pclk edge
-  // after rst_n rises.
+  // Core reset window: the first pclk edge that samples apb_psel in an
+  // access is the n-th pclk edge after rst_n rises.
   task automatic test_core_reset_window();
     int normal [8];
     int refused [8];
@@ -851,7 +851,7 @@ module fdi_apb_tb;
       end
     end
     for (int n = 1; n <= 6; n++) begin
-      $display("core reset: setup at pclk edge %0d after rst_n rises: %0d normal, %0d pslverr", n, normal[n], refused[n]);
+      $display("core reset: apb_psel first sampled at pclk edge %0d after rst_n rises: %0d normal, %0d pslverr", n, normal[n], refused[n]);
     end
   endtask
 
@@ -876,7 +876,8 @@ module fdi_apb_tb;
 
   // RESET SWEEP
   // Each reset, at its minimum length of 40 ns, is applied at every
-  // nanosecond (every clk cycle) of a transfer from its setup edge.
+  // nanosecond (every clk cycle) of a transfer from the first pclk edge
+  // that samples apb_psel.
   // Outcome of the cut transfer: n normal, e pslverr, c cut by the APB reset
   string outcome;
 
@@ -980,7 +981,7 @@ module fdi_apb_tb;
         outcomes = {outcomes, outcome};
         step++;
       end
-      $display("cut: %s reset from 0 to 69 ns after the setup edge of %s: %s", names[kind], access_names[access], outcomes);
+      $display("cut: %s reset from 0 to 69 ns after the first pclk edge that samples apb_psel in %s: %s", names[kind], access_names[access], outcomes);
     end
     $display("cut: %0d scenarios, %0d accesses taken by the core, %0d map writes applied", step, perform_count, map_applied);
   endtask
